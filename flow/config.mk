@@ -1,0 +1,30 @@
+# Maloja-PCE synthesis
+
+export DESIGN_NAME     = maloja_pce
+export DESIGN_NICKNAME = maloja_pce
+export PLATFORM        = asap7
+
+# Sources
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+design_field = $(shell $(PYTHON_EXE) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), f) for f in d.get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+export VERILOG_FILES        = $(call design_field,files)
+export VERILOG_INCLUDE_DIRS = $(call design_field,inc)
+export SYNTH_HDL_FRONTEND   = slang
+export SDC_FILE             = $(PROJECT_DIR)/constraints/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Mapping at the slow corner
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_ARGS   = -noabc
+export ADDER_MAP_FILE =
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
+# after the floorplan. The platform assigns this list itself, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
