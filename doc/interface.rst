@@ -211,7 +211,8 @@ own history (zero after ``rst_n``) and ``mu = advance[15:0]`` as an unsigned fra
    y  = sat16(((h1 + 6b) * 10923 + 32768) >>> 16)
 
 ``>>>`` is an arithmetic shift (rounding toward minus infinity), and sat16 saturates to -32768 to 32767. With
-``mu`` = 0 the output is x[n-2].
+``mu`` = 0 the output is x[n-2], except that a value of magnitude 16384 or more gains one LSB (6 x 10923 is
+65538).
 
 **Phase accumulator.** Each stream has a 32-bit phase P and a 48-bit frequency F. For each sample:
 
@@ -255,8 +256,8 @@ has applied (zero after reset).
   40 words. From then on ``rf_ul_valid`` is high and ``rf_ul_data`` carries one sample per stream per cycle,
   read at R, and R advances by one.
 * **Advance bundle.** When R of carrier c reaches the first sample of a slot that has a bundle, the change
-  ``D = A - O`` is applied. A positive change skips D samples (R moves forward by D). It is clamped so that R
-  stays behind the write pointer of both FIFOs of the carrier, and a clamp sets ``STATUS.ADV_CLAMP``. A
+  ``D = A - O`` is applied. A positive change skips D samples (R moves forward by D). It is clamped so that the
+  sample at the new R is already written in both FIFOs of the carrier, and a clamp sets ``STATUS.ADV_CLAMP``. A
   negative change sends |D| zero samples in both streams of the carrier while R holds. O then becomes O + D as
   applied, so a clamped advance is made up at the next slot.
 * **Underrun.** If any stream would read a sample that is not written yet, all four streams stop at once,
@@ -316,7 +317,7 @@ streams of carrier c have closed a window, the carrier's residuals are
 .. code-block:: text
 
    timing    e_t = sat16(sum over both streams of (L - E))
-   frequency e_f = sat16(sum over both streams of (C2q * C1i - C2i * C1q) >>> 11)
+   frequency e_f = sat16(sum over both streams of ((C2q * C1i - C2i * C1q) >>> 11))
 
 They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe.
 
@@ -354,7 +355,7 @@ result truncated to 64 bits:
    TA  = (R * 1719176) >>> 10               (advance, samples with 16 fraction bits)
    FREQ_w = sat32((RD * K_F_w) >>> 24)      for each word w
 
-It evaluates once at T and once at ``T + SLOT_TIME`` (giving ``FREQ2_w``), and forms
+Products and sums are exact. S fits in 64 bits for every range up to 20,000 km. It evaluates once at T and once at ``T + SLOT_TIME`` (giving ``FREQ2_w``), and forms
 ``RATE_w = sat32(((FREQ2_w - FREQ_w) * K_RATE) >>> 16)``. The plan computes the square root and the reciprocal
 by Newton iterations. Any method is allowed if the results equal the floors above.
 
@@ -418,10 +419,11 @@ Bits     Field     Meaning
 19:0     address   first register; the others follow at consecutive addresses
 =======  ========  ====================================================================
 
-A write carries ``count`` payload words and a read none. The CRC word holds the CRC in bits [15:0] and zero in
-bits [31:16], and is compared in full. The CRC is CRC-16 with polynomial 0x8005, initial value 0xFFFF, MSB
-first and no final XOR (0xAEE7 for the ASCII string "123456789"), over the header and payload words, each
-word most significant bit first.
+A write carries ``count`` payload words and a read none. The word that carries ``cfg_last`` is taken as the CRC
+word. It holds the CRC in bits [15:0] and zero in bits [31:16], and is compared in full. The CRC is CRC-16 with
+polynomial 0x8005, initial value 0xFFFF, MSB first and no final XOR (0xAEE7 for the ASCII string "123456789"),
+over every word before the CRC word, each word most significant bit first. A truncated packet with a correct
+CRC therefore gets status 2.
 
 Every packet gets one response word, ``{status[3:0], count[7:0], address[19:0]}``, followed for a good read by
 ``count`` data words.
@@ -437,7 +439,8 @@ Status  Meaning
 5       a value out of range (``SLOT_PERIOD``)
 ======  ==================================================================================
 
-Checks are made in the order of the table and the first failure gives the status. A packet with a non-zero
+Checks are made in the order of the table and the first failure gives the status. Status 2 is not checked for a
+packet with an unknown opcode or a count out of range. A packet with a non-zero
 status changes nothing. Status 1 counts in ``CRC_ERRORS``, the others in ``FRAME_ERRORS``. The receiver
 returns to the header state after every ``cfg_last`` and after reset. Words after the expected CRC word and up
 to ``cfg_last`` are taken and discarded. ``cfg_ready`` is low while a response waits.
@@ -452,7 +455,8 @@ Address     Name                 Type  Reset         Function
 0x00001     CONTROL              RW    0x00000001    bit 0 MANUAL, bit 1 LOOPS
 0x00002     STATUS               W1C   0             sticky flags, below
 0x00003     SLOT_PERIOD          RW    1105920       slot length in clk_core cycles, a multiple of
-                                                     36 from 4608; used from the next strobe
+                                                     36 from 4608 to 2097144; used from the next
+                                                     strobe
 0x00004     SLOT_TIME_LO         RW    4294967       slot length in 2^-32 s, bits [31:0]
 0x00005     SLOT_TIME_HI         RW    0             bits [47:32]
 0x00006     K_RATE               RW    17476         2^32 / samples per slot
@@ -484,6 +488,9 @@ Address     Name                 Type  Reset         Function
 0x01000     EPHEMERIS            RW    SRAM          set s, word w, half h at 0x1000 + 32s + 2w + h
  to 0x13FF
 ==========  ===================  ====  ============  ================================================
+
+A register narrower than 32 bits reads with zeros above its field. The ``SYNC`` registers beyond
+``(CORR_TAPS + 15) / 16`` are not in the map. The ``WORD`` readback registers are not changed in manual mode.
 
 ``STATUS`` bits: 0 UL_LATE_A, 1 UL_LATE_B, 2 DL_LATE, 3 ADV_CLAMP, 4 ADV_RANGE, 5 DL_OVERFLOW, 6 UL_UNDERRUN,
 7 INTERLEAVE, 8 PROP_LATE (the propagator had not finished at a strobe). Writing 1 clears a bit. A flag that

@@ -1,0 +1,195 @@
+Maloja-PCE specification
+========================
+
+Maloja-PCE is the uplink timing-advance and Doppler pre-compensation engine of a satellite-direct NR terminal
+modem. It is one flat ASAP7 block, ``maloja_pce``, of about 50,000 cells and ten SRAM macros, with its core clock
+at 1105.92 MHz (36 times the 30.72 MHz NR base rate). The ports, registers and arithmetic are specified in
+"Maloja-PCE interface". This document gives the structure that implements them: units, clocks, resets,
+memories, crossings, floorplan and the timing budgets that follow from them.
+
+Units
+-----
+
+================  ===============  =====================================================================  ===========
+Unit (instance)   Clock            Function                                                               Cells (est.)
+================  ===============  =====================================================================  ===========
+Sample FIFOs      clk_rf,          Eight ``fakeregfile_128x64`` behind the ``sample_ram`` wrapper, Gray    5,000
+(``u_fifos``)     clk_div2         pointers through two-flop synchronizers, the advance bundle, the RF
+                                   uplink reader and the RF downlink writer
+Uplink corrector  clk_core,        Beat ingress, word latch per carrier, Farrow fractional delay, phase    11,000
+(``u_uplink``)    clk_div2         accumulator, sine table and rotator, packing into FIFO words
+Downlink tracker  clk_core,        FIFO read schedule, derotator, packing and output stage, correlator,    16,000
+(``u_downlink``)  clk_div2         peak search, timing and frequency error detectors
+Orbit propagator  clk_div4,        Ephemeris store in two ``fakeram_256x64``, GNSS fix FIFO, microcoded   10,000
+(``u_orbit``)     clk_gnss         multiply-accumulate datapath, square root and reciprocal, loops
+Slot controller   clk_core         Slot counter and strobe, ``bb_slot``, uplink word queues, active        2,500
+(``u_slot``)                       downlink words, propagator start
+Configuration     clk_div2         Packet receiver with CRC-16, response channel, register file           4,500
+(``u_config``)
+Clocks and        clk_core         Divider counter, clock gates, reset synchronizers                     1,000
+resets
+(``u_clocks``)
+================  ===============  =====================================================================  ===========
+
+The correlator length ``CORR_TAPS`` (a constant of ``maloja_pkg``, 16 to 48) is the one sizing parameter. It is
+set from the first full synthesis to bring the block nearest 50,000 cells, and no other unit is resized for the
+count. It changes acquisition time, not throughput.
+
+Clocking
+--------
+
+clk_core enters on the south edge, just east of the PLL keep-out. The divider is a two-bit counter on clk_core
+whose decoded outputs are clock enables. Each unit that needs a divided clock has its own ``clock_gate`` (an
+ASAP7 ICG) on clk_core, placed among that unit's sinks, so a divided clock is clk_core plus one gate. Its rising
+edges are clk_core edges, with a duty cycle of 25% (clk_div2) or 12.5% (clk_div4). A divider flop at the clock
+entry would put clk_div2 at least 148 ps behind clk_core at the east FIFOs, beyond the 80 ps skew limit.
+
+``bb_clk`` is clk_div2 from a gate beside the west ports, driven out to L1. Every ``bb_*`` and ``cfg_*`` port is
+timed against it at the pin.
+
+The counter and the slot counter leave reset on the same edge, and every slot period is a multiple of 36 core
+cycles, so both divided clocks and ``bb_clk`` rise on the edge that starts each slot. The testbench checks this
+at the ports on the RTL and on the final netlist.
+
+Every transfer between clk_core, clk_div2 and clk_div4 is a synchronous path and is timed as a single-cycle path
+at its true edge relation (from a clk_core edge to the next edge of the capturing clock, and from a divided edge
+to the next clk_core edge). There is no multicycle path. A single event between these clocks is carried by a
+toggle, because a one-cycle clk_core pulse can fall between two divided edges.
+
+Resets
+------
+
+``rst_n`` resets clk_core, clk_div2 and clk_div4 together, because the divider needs clk_core running to leave
+reset in phase. ``rf_rst_n`` resets the clk_rf domain and ``gnss_rst_n`` the clk_gnss domain. Each input is
+released through a ``reset_sync`` in its domain. ASAP7 has no scan flop with an asynchronous reset, so only the
+synchronizers use one. Control flops, every accumulator and every register held across slots have a
+synchronous reset. Pure datapath pipeline flops have none.
+
+The eight FIFOs with the advance bundle, and the GNSS fix FIFO, span two domains. Each side of such a structure
+is reset by its own domain's reset or by the other domain's reset brought over through a ``sync_2ff``. The
+foreign reset is therefore asserted on a local clock edge, and a running port is never changed asynchronously by
+the reset of another domain. Every ready and valid output is gated by its own domain's reset, so it falls at once
+when that reset is asserted.
+
+Memories
+--------
+
+============================  ==================  ===============  ==========  ====================================
+Instances                     Macro               Size (um)        Clocks      Use
+============================  ==================  ===============  ==========  ====================================
+``u_fifos.u_ul_ram0`` to 3    fakeregfile_128x64  8.36 x 33.6      clk_div2,   uplink FIFOs, 128 words (256
+                                                                   clk_rf      samples) per stream
+``u_fifos.u_dl_ram0`` to 3    fakeregfile_128x64  8.36 x 33.6      clk_rf,     downlink FIFOs
+                                                                   clk_div2
+``u_orbit.u_eph_ram0``, 1     fakeram_256x64      16.72 x 42.0     clk_div4    ephemeris store, words 0 to 7 and
+                                                                               8 to 15 of each set
+============================  ==================  ===============  ==========  ====================================
+
+Both macros have a typical timing view only, so every figure through them is an estimate, derated by 10%. Their
+pins are on M4 at the west edge, and they block M1 to M4. Every input needs 50 ps of hold. The platform's
+behavioural models cannot be used (the register file's has other ports and the RAM's ORs each write into the
+array), so the project's own models in ``rtl/models`` stand behind the wrappers. The wrapper drives all 64 write
+mask bits of the register file.
+
+Crossings
+---------
+
+=================  ==========  ==============================================  =====================================
+From               To          Payload                                         Scheme
+=================  ==========  ==============================================  =====================================
+clk_rf             clk_div2    downlink write pointers, uplink published read  Gray code, ``sync_2ff``
+                               pointers
+clk_div2           clk_rf      downlink read pointers, uplink write pointers   Gray code, ``sync_2ff``
+clk_div2           clk_rf      advance bundle (slot address and advance)       held, qualified by a synchronized
+                                                                               toggle
+clk_rf             clk_div2    clamp, underrun and overflow events             toggles through ``sync_2ff``
+clk_gnss           clk_div4    GNSS fix words                                  Gray-pointer FIFO in flops
+each reset         the other   reset                                           ``reset_sync``, then ``sync_2ff``
+                   side
+=================  ==========  ==============================================  =====================================
+
+Modes and test
+--------------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the inputs ``test_mode`` and ``scan_en`` are held at 1,
+every clock gate passes clk_core, and clk_core, clk_rf and clk_gnss shift at 100 MHz. Eight chains run from
+``scan_in[7:0]`` to ``scan_out[7:0]``. Each chain stays in one shift clock domain (the core group, clk_rf or
+clk_gnss), and no chain ends on the first stage of a synchronizer. The RTL ties ``scan_out`` low, and the flow
+replaces the flops with scan flops and stitches the chains by location after placement.
+
+Floorplan
+---------
+
+The outline is a 1.2:1 rectangle at 53% starting utilization. Utilization is the standard-cell area after the
+scan-flop swap plus the macro area, over the core area less the PLL keep-out. The first outline follows from the
+plan's estimates:
+
+==============================  =================
+Item                            Area (um2)
+==============================  =================
+standard cells (estimate)       5,700
+eight register files            2,247
+two RAMs                        1,404
+core at 53%, plus keep-out      17,644 + 900
+outline (width x height)        about 150 x 125 um
+==============================  =================
+
+Scan flops are about 25% larger than plain ones, so the outline is sized again from the scan netlist at the first
+full synthesis. Coordinates below are from the south-west corner of the core.
+
+=================================  ===========================================  ===================================
+Region                             Place                                        Reason
+=================================  ===========================================  ===================================
+PLL keep-out                       0 to 30 um in x and y: no cells, signal      the PLL sits there in the top
+                                   wires or power grid
+Clock entry, divider, reset        north-east of the keep-out, beside the       the clk_core tree starts there
+synchronizers                      ``clk_core`` pin
+Uplink FIFOs                       a row of four at the north-east corner,      near the RF pins, fed from the west
+                                   R0 (pins west), 8 um channels
+Downlink FIFOs                     a row of four at the south-east corner, R0   near the RF pins, read from the west
+RF logic and ``rf_*`` pins         between the two FIFO rows on the east edge   shortest path from pins to macros
+Ephemeris SRAMs                    north edge, west of centre                   the GNSS link enters on the north
+Uplink corrector                   north-centre band                            data flows west to east
+Downlink tracker                   south-centre band                            data flows east to west
+Configuration, slot controller     west-centre                                  configuration pins are on the west
+=================================  ===========================================  ===================================
+
+Macros sit flush with the core edge, so no short row beside them loses its taps. The power grid uses the M1 and
+M2 rails, M5 and M6 straps, and a macro grid from M4 to M5 over each SRAM, with block supply pins on M6. Signals
+route on M2 to M7.
+
+================  =====  ===================================================================================
+Edge              Pins   Ports
+================  =====  ===================================================================================
+west              228    ``bb_*``, ``cfg_*``; ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*`` at the south end
+east              260    ``clk_rf``, ``rf_rst_n``, ``rf_*``
+north             37     ``clk_gnss``, ``gnss_rst_n``, ``gnss_*``
+south             1      ``clk_core``
+================  =====  ===================================================================================
+
+Budgets
+-------
+
+The timing targets hold at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10% on the SRAMs, and hold is also
+checked at FF. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+=============================================  =========  ============================================================
+Path                                           Period     Budget
+=============================================  =========  ============================================================
+phase update of one stream, with load and      0.904 ns   one cycle, not pipelined
+select
+FIFO read data to the first core register      0.904 ns   0.24 ns macro (derated), wire and setup
+core to clk_div2 and clk_div4 capture, FF                 hold covers 80 ps of skew, 8 ps of uncertainty and the
+                                                          macros' 50 ps, about 100 ps of buffers on each of the 288
+                                                          uplink FIFO inputs (about 2,000 hold buffers)
+``bb_*``, ``cfg_*`` ports                      1.808 ns   1.09 ns inside the block, against ``bb_clk`` at the pin
+``rf_*`` ports                                 4.069 ns   2.24 ns inside
+``gnss_*`` ports                               6.109 ns   3.06 ns inside
+downlink, FIFO read to ``bb_dl`` port                     16 clk_core cycles at most, 12 planned
+=============================================  =========  ============================================================
+
+Clock skew is at most 80 ps within each domain and between clk_core and each divided clock at the registers that
+exchange data. Insertion delay is at most 350 ps for clk_core and 420 ps for the divided clocks, measured from the
+``clk_core`` pin. The plan is about 300 ps to the gates, 30 ps through a gate and 30 ps below it, so a divided
+clock lies about 60 ps behind clk_core at most. SLVT cells are at most 28% of all cells. Static IR drop is at most
+3% per rail at SS, with 1.5 mW for each register file and 2.0 mW for each RAM.

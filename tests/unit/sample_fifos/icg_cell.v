@@ -1,0 +1,20 @@
+// Clock gate cell model
+
+module ICGx2_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // latch the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
