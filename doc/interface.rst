@@ -253,7 +253,9 @@ The RF side keeps, for each carrier, a sample read position R into both of its F
 has applied (zero after reset).
 
 * **Start.** Reading starts for all four streams on one clk_rf edge, once every uplink FIFO holds at least
-  40 words. From then on ``rf_ul_valid`` is high and ``rf_ul_data`` carries one sample per stream per cycle,
+  40 words, or once the FIFOs of one carrier hold at least 72 words. The second condition is needed because the
+  offsets of the two carriers can differ by up to 128 samples, while ``bb_ul_tready`` keeps the fuller FIFOs under
+  80 words. From then on ``rf_ul_valid`` is high and ``rf_ul_data`` carries one sample per stream per cycle,
   read at R, and R advances by one.
 * **Advance bundle.** When R of carrier c reaches the first sample of a slot that has a bundle, the change
   ``D = A - O`` is applied. A positive change skips D samples (R moves forward by D). It is clamped so that the

@@ -13,6 +13,7 @@ package maloja_pkg;
   // FIFO levels in words
   localparam int UL_FILL_LIMIT = 80;
   localparam int UL_START_LEVEL = 40;
+  localparam int UL_START_HIGH = 72;
 
   // pipeline latencies shared by the uplink and downlink
   localparam int SINCOS_LATENCY = 2;

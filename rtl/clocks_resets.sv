@@ -1,0 +1,91 @@
+// Clocks and resets
+
+module clocks_resets (
+  input  logic       clk_core,
+  input  logic       rst_n,
+  input  logic       clk_rf,
+  input  logic       rf_rst_n,
+  input  logic       clk_gnss,
+  input  logic       gnss_rst_n,
+  input  logic       test_mode,
+  output logic       rst_core,
+  output logic       rst_rf,
+  output logic       rst_gnss,
+  output logic       rst_rf_core,
+  output logic       rst_core_rf,
+  output logic       rst_gnss_core,
+  output logic       rst_core_gnss,
+  output logic [1:0] div_phase,
+  output logic       en_div2,
+  output logic       en_div4,
+  output logic       bb_clk
+);
+
+  // domain resets
+  reset_sync u_core_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_n),
+    .rst_out  (rst_core)
+  );
+
+  reset_sync u_rf_reset (
+    .clk      (clk_rf),
+    .rst_in_n (rf_rst_n),
+    .rst_out  (rst_rf)
+  );
+
+  reset_sync u_gnss_reset (
+    .clk      (clk_gnss),
+    .rst_in_n (gnss_rst_n),
+    .rst_out  (rst_gnss)
+  );
+
+  // resets seen in the other domain
+  sync_2ff u_rf_reset_to_core (
+    .clk (clk_core),
+    .d   (rst_rf),
+    .q   (rst_rf_core)
+  );
+
+  sync_2ff u_core_reset_to_rf (
+    .clk (clk_rf),
+    .d   (rst_core),
+    .q   (rst_core_rf)
+  );
+
+  sync_2ff u_gnss_reset_to_core (
+    .clk (clk_core),
+    .d   (rst_gnss),
+    .q   (rst_gnss_core)
+  );
+
+  sync_2ff u_core_reset_to_gnss (
+    .clk (clk_gnss),
+    .d   (rst_core),
+    .q   (rst_core_gnss)
+  );
+
+  // divider count and gate enables
+  // In reset the phase is held at 3 with both enables high, so the divided clocks pass every edge
+  // and the first edge after release starts phase 0 on a common edge of all three clocks.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      div_phase <= 2'd3;
+      en_div2   <= 1'b1;
+      en_div4   <= 1'b1;
+    end else begin
+      div_phase <= div_phase + 2'd1;
+      en_div2   <= !div_phase[0];
+      en_div4   <= div_phase == 2'd2;
+    end
+  end
+
+  // forwarded baseband clock
+  clock_gate u_bb_clk_gate (
+    .clk         (clk_core),
+    .enable      (en_div2),
+    .test_enable (test_mode),
+    .gclk        (bb_clk)
+  );
+
+endmodule
