@@ -10,6 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # clk_div2 and clk_div4
 # Each unit gates clk_core with its own ICG, which the divider counter enables on every second or fourth edge.
 # The divided clocks are generated on the gate outputs, so every 2:1 and 4:1 path is timed at its true edge relation.
+# The baseband gate in u_clocks is one of the clk_div2 gates.
 set div2_gates [get_pins {*.u_div2_gate*.u_cell/GCLK u_clocks.u_bb_clk_gate.u_cell/GCLK}]
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -edges {1 2 5} $div2_gates
 set_clock_uncertainty -setup 54.26 [get_clocks clk_div2]
@@ -37,6 +38,8 @@ create_clock -name clk_gnss -period 6109.48 [get_ports clk_gnss]
 set_clock_uncertainty -setup 183.29 [get_clocks clk_gnss]
 set_clock_uncertainty -hold 8 [get_clocks clk_gnss]
 
+# Propagated clocks
+# The flow reads this file again once the clock tree is built, with ::clock_tree_built set.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -96,10 +99,10 @@ set scan_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_rf cl
 foreach clock $scan_clocks chain {0 1 2 3 4 5 6 7} {
     set outside [at_mean_arrival $clock]
     set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
-    set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 361.69 [get_ports scan_en]

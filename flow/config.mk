@@ -7,9 +7,9 @@ export PLATFORM        = asap7
 # Sources
 export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
 export DESIGN_JSON ?= $(PROJECT_DIR)/design.json
-design_field = $(shell $(PYTHON_EXE) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), f) for f in d.get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
-export VERILOG_FILES        = $(call design_field,files)
-export VERILOG_INCLUDE_DIRS = $(call design_field,inc)
+design_list = import json, os, sys; print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), name) for name in json.load(open(sys.argv[1])).get(sys.argv[2]) or []))
+export VERILOG_FILES := $(shell python3 -c '$(design_list)' $(DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell python3 -c '$(design_list)' $(DESIGN_JSON) inc)
 export SYNTH_HDL_FRONTEND   = slang
 export SDC_FILE             = $(PROJECT_DIR)/constraints/func.sdc
 
@@ -20,8 +20,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Mapping at the slow corner
+# Synthesis maps to LVT and RVT only, which keeps SLVT for the later repair steps. RVT must stay
+# loaded, because the clock gate wrapper instantiates ICGx2_ASAP7_75t_R.
 export CORNER       = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 export SYNTH_ARGS   = -noabc
 export ADDER_MAP_FILE =
 

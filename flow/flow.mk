@@ -1,0 +1,66 @@
+# Maloja-PCE physical flow through placement
+
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build/flow
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_ORFS = $(FLOW_BUILD)/orfs
+PLACED_ODB = $(FLOW_BUILD)/5_place.odb
+
+# Key each stage by the content of its inputs and the key of the stage before it
+flow_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | sha256sum))
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_TOOLS := $(shell yosys -V; openroad -version)
+SYNTH_KEY := $(call flow_key,$(FLOW_TOOLS),design.json flow/config.mk constraints/func.sdc $(FLOW_RTL))
+FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),flow/floorplan.tcl flow/pins.tcl flow/settings.tcl)
+PDN_KEY := $(call flow_key,$(FLOORPLAN_KEY),flow/pdn.tcl flow/settings.tcl)
+SCAN_KEY := $(call flow_key,$(PDN_KEY),flow/scan.tcl flow/settings.tcl)
+PLACE_KEY := $(call flow_key,$(SCAN_KEY),flow/place.tcl flow/pins.tcl flow/settings.tcl constraints/func.sdc)
+
+# Forget a stage whose result is gone
+$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb,\
+  $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
+    $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
+
+.PHONY: synth floorplan pdn scan place check-floorplan
+
+synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+pdn: $(FLOW_STAMPS)/pdn.$(PDN_KEY)
+scan: $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+
+# Synthesis in ORFS, from a clean work area
+$(FLOW_STAMPS)/synth.$(SYNTH_KEY):
+	@echo "synth: key $(SYNTH_KEY)"
+	rm -rf $(FLOW_ORFS) $(FLOW_STAMPS)/synth.*
+	mkdir -p $(FLOW_STAMPS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	    WORK_HOME=$(abspath $(FLOW_ORFS)) NUM_CORES=$(FLOW_THREADS) synth
+	cp $(FLOW_ORFS)/results/asap7/maloja_pce/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_ORFS)/reports/asap7/maloja_pce/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+	touch $@
+
+# OpenROAD stages, each reading the database of the one before
+define flow_stage
+	@echo "$(1): key $(2)"
+	rm -f $(FLOW_STAMPS)/$(1).*
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(1).log flow/$(1).tcl
+	touch $(FLOW_STAMPS)/$(1).$(2)
+endef
+
+$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+	$(call flow_stage,floorplan,$(FLOORPLAN_KEY))
+
+$(FLOW_STAMPS)/pdn.$(PDN_KEY): | $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	$(call flow_stage,pdn,$(PDN_KEY))
+
+$(FLOW_STAMPS)/scan.$(SCAN_KEY): | $(FLOW_STAMPS)/pdn.$(PDN_KEY)
+	$(call flow_stage,scan,$(SCAN_KEY))
+
+$(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+	$(call flow_stage,place,$(PLACE_KEY))
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	python3 scripts/ci_floorplan_check.py $(PLACED_ODB)

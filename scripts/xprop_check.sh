@@ -1,0 +1,72 @@
+#!/bin/sh
+# Unknown control outputs after reset
+
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${WORK:-$root/build/checks/xprop}
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+netlist=${1:-}
+
+fail() {
+    echo "xprop_check: FAIL: $*"
+    exit 1
+}
+
+# check tools and inputs
+for tool in yosys iverilog vvp python3 timeout; do
+    command -v "$tool" >/dev/null || fail "$tool not found"
+done
+[ -d "$cells" ] || fail "no ASAP7 cell models in $cells"
+ls "$cells"/asap7sc7p5t_*.v >/dev/null 2>&1 || fail "no ASAP7 cell models in $cells"
+[ -z "$netlist" ] || [ -f "$netlist" ] || fail "netlist $netlist not found"
+if [ -n "$netlist" ]; then
+    netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+fi
+rm -rf "$work"
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+cd "$root"
+
+# convert the RTL, or take the netlist with every cell on its RVT model
+if [ -z "$netlist" ]; then
+    echo "xprop_check: converting the RTL of design.json with yosys"
+    files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        || fail "design.json has no file list"
+    seq_lib=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib | head -n 1)
+    cat > "$work/convert.ys" <<EOF
+read_liberty -lib $seq_lib
+read_verilog -lib $(echo rtl/models/*.v)
+read_slang $files
+hierarchy -top maloja_pce
+proc
+flatten
+bwmuxmap
+opt_clean
+write_verilog -noattr $work/design.v
+EOF
+    # bwmuxmap lowers the bit-wise muxes that slang makes of masked writes, which write_verilog keeps as cells.
+    timeout 1800 yosys -q -l "$work/convert.log" "$work/convert.ys" >/dev/null 2>&1 \
+        || fail "yosys conversion failed, see $work/convert.log"
+else
+    echo "xprop_check: reading gate netlist $netlist"
+    # The kit ships RVT models only. LVT and SLVT cells have the same function, so they are renamed in a copy.
+    sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$netlist" > "$work/design.v"
+fi
+
+# compile
+echo "xprop_check: compiling with Icarus"
+iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb tests/xprop/xprop_tb.v "$work/design.v" rtl/models/*.v \
+    "$cells"/asap7sc7p5t_*.v "$cells/empty.v" > "$work/compile.log" 2>&1 \
+    || { grep -v 'sorry: ifnone' "$work/compile.log" | head -n 20; fail "Icarus could not compile, see $work/compile.log"; }
+
+# simulate
+echo "xprop_check: simulating"
+(timeout 3600 vvp -n "$work/xprop.vvp"; echo $? > "$work/status") 2>&1 | tee "$work/sim.log"
+status=$(cat "$work/status")
+[ "$status" = 0 ] || fail "simulation exited with $status"
+if grep -q 'XPROP ERROR\|XPROP FAIL' "$work/sim.log"; then
+    fail "control outputs unknown after reset"
+fi
+grep -q '^XPROP PASS' "$work/sim.log" || fail "no pass line in $work/sim.log"
+echo "xprop_check: PASS"
