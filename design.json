@@ -84,6 +84,7 @@
   "bench": {
     "top": "maloja_pce_tb",
     "files": [
+      "tb/maloja_ref_pkg.sv",
       "tb/maloja_pce_tb.sv"
     ],
     "inc": [],
@@ -92,7 +93,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=divider +seed=1",
+      "+test=slot +seed=1",
+      "+test=fifo +seed=1",
+      "+test=config +seed=1",
+      "+test=orbit +seed=1",
+      "+test=tracker +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

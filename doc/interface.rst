@@ -86,7 +86,8 @@ The effect of each reset alone:
 * ``rf_rst_n`` empties the eight FIFOs, clears the advance bundle, the applied offsets and the uplink start
   state. ``rf_ul_valid`` falls at once. On the core side ``bb_ul_tready`` falls on a clk_div2 edge two or
   three edges later, and no FIFO is read after that edge. A downlink beat that is already offered on
-  ``bb_dl`` stays valid until it is taken. Correction words, accumulators and registers are kept.
+  ``bb_dl`` stays valid until it is taken. Other words already read from the FIFOs are dropped, and their
+  samples still advance the phase of their stream. Correction words, accumulators and registers are kept.
 * ``gnss_rst_n`` empties the GNSS FIFO and drops a partly received fix. ``gnss_ready`` falls at once. The
   propagator keeps the last complete fix.
 
@@ -444,8 +445,9 @@ Status  Meaning
 Checks are made in the order of the table and the first failure gives the status. Status 2 is not checked for a
 packet with an unknown opcode or a count out of range. A packet with a non-zero
 status changes nothing. Status 1 counts in ``CRC_ERRORS``, the others in ``FRAME_ERRORS``. The receiver
-returns to the header state after every ``cfg_last`` and after reset. Words after the expected CRC word and up
-to ``cfg_last`` are taken and discarded. ``cfg_ready`` is low while a response waits.
+returns to the header state after every ``cfg_last`` and after reset. A packet whose ``cfg_last`` comes later
+than the opcode and count call for is taken whole up to ``cfg_last``, and its last word is checked as the CRC of
+every word before it. ``cfg_ready`` is low while a response waits.
 
 Registers
 ~~~~~~~~~

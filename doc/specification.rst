@@ -31,6 +31,10 @@ resets
 (``u_clocks``)
 ================  ===============  =====================================================================  ===========
 
+The propagator forms the square root and the reciprocal one bit per cycle (48 and 49 clk_div4 cycles), not by
+Newton iterations as first planned. The results are the exact floors that the interface defines, with no
+correction step, and a whole computation takes a fixed 695 clk_div4 cycles against the limit of 1,000.
+
 The correlator length ``CORR_TAPS`` (a constant of ``maloja_pkg``, 16 to 48) is the one sizing parameter. It is
 set from the first full synthesis to bring the block nearest 50,000 cells, and no other unit is resized for the
 count. It changes acquisition time, not throughput.

@@ -9,6 +9,15 @@ module clocks_resets (
   input  logic       gnss_rst_n,
   input  logic       test_mode,
   output logic       rst_core,
+  output logic       rst_uplink,
+  output logic       rst_downlink,
+  output logic       rst_orbit,
+  output logic       rst_slot,
+  output logic       rst_config,
+  output logic       rst_fifos,
+  output logic       rst_rf_uplink,
+  output logic       rst_rf_downlink,
+  output logic       rst_rf_fifos,
   output logic       rst_rf,
   output logic       rst_gnss,
   output logic       rst_rf_core,
@@ -65,11 +74,27 @@ module clocks_resets (
     .q   (rst_core_gnss)
   );
 
+  // Give every unit its own copy of the core and RF resets, one clk_core cycle later, so that each reset
+  // tree spans one unit. Every copy releases on the same edge, so the units stay aligned with each other
+  // and with the divider. The ports are gated with rst_core itself, which asserts at once.
+  logic rst_divider;
+
+  (* keep *) always_ff @(posedge clk_core) rst_divider <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_uplink <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_downlink <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_orbit <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_slot <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_config <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_fifos <= rst_core;
+  (* keep *) always_ff @(posedge clk_core) rst_rf_uplink <= rst_rf_core;
+  (* keep *) always_ff @(posedge clk_core) rst_rf_downlink <= rst_rf_core;
+  (* keep *) always_ff @(posedge clk_core) rst_rf_fifos <= rst_rf_core;
+
   // divider count and gate enables
   // In reset the phase is held at 3 with both enables high, so the divided clocks pass every edge
   // and the first edge after release starts phase 0 on a common edge of all three clocks.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_divider) begin
       div_phase <= 2'd3;
       en_div2   <= 1'b1;
       en_div4   <= 1'b1;

@@ -34,21 +34,45 @@ module complex_rotator #(
     xq_d     <= xq;
   end
 
-  // multiply by bytes of the 16-bit operand
-  logic signed [25:0] low1;
-  logic signed [24:0] high1;
-  logic signed [25:0] low2;
-  logic signed [24:0] high2;
-  logic signed [25:0] low3;
-  logic signed [24:0] high3;
+  // multiply by the nibbles of the 16-bit operand, the top nibble signed
+  logic signed [16:0] multiplicand [3];
+  logic signed [15:0] multiplier [3];
+  logic signed [21:0] part [3][4];
+
+  assign multiplicand[0] = sum_x;
+  assign multiplicand[1] = factor_i;
+  assign multiplicand[2] = factor_q;
+  assign multiplier[0]   = cosine_d;
+  assign multiplier[1]   = xi_d;
+  assign multiplier[2]   = xq_d;
 
   always_ff @(posedge clk) begin
-    low1  <= sum_x * $signed({1'b0, cosine_d[7:0]});
-    high1 <= sum_x * $signed(cosine_d[15:8]);
-    low2  <= factor_i * $signed({1'b0, xi_d[7:0]});
-    high2 <= factor_i * $signed(xi_d[15:8]);
-    low3  <= factor_q * $signed({1'b0, xq_d[7:0]});
-    high3 <= factor_q * $signed(xq_d[15:8]);
+    for (int m = 0; m < 3; m++) begin
+      for (int n = 0; n < 3; n++) begin
+        part[m][n] <= 22'(multiplicand[m]) * 22'($signed({1'b0, multiplier[m][4*n +: 4]}));
+      end
+      part[m][3] <= 22'(multiplicand[m]) * 22'($signed(multiplier[m][15:12]));
+    end
+  end
+
+  // add nibble pairs
+  logic signed [25:0] pair_low [3];
+  logic signed [25:0] pair_high [3];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      pair_low[m]  <= 26'(part[m][0]) + (26'(part[m][1]) <<< 4);
+      pair_high[m] <= 26'(part[m][2]) + (26'(part[m][3]) <<< 4);
+    end
+  end
+
+  // complete k1, k2 and k3
+  logic signed [33:0] product [3];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      product[m] <= (34'(pair_high[m]) <<< 8) + 34'(pair_low[m]);
+    end
   end
 
   // combine and round
@@ -56,11 +80,11 @@ module complex_rotator #(
   logic signed [33:0] sum_q;
 
   always_ff @(posedge clk) begin
-    sum_i <= (34'(high1) <<< 8) + 34'(low1) - (34'(high3) <<< 8) - 34'(low3) + 34'sd16384;
+    sum_i <= product[0] - product[2] + 34'sd16384;
     if (CONJUGATE) begin
-      sum_q <= (34'(high1) <<< 8) + 34'(low1) - (34'(high2) <<< 8) - 34'(low2) + 34'sd16384;
+      sum_q <= product[0] - product[1] + 34'sd16384;
     end else begin
-      sum_q <= (34'(high1) <<< 8) + 34'(low1) + (34'(high2) <<< 8) + 34'(low2) + 34'sd16384;
+      sum_q <= product[0] + product[1] + 34'sd16384;
     end
   end
 

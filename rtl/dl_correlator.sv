@@ -27,7 +27,7 @@ module dl_correlator #(
   localparam int TERM_WIDTH = 10;
   localparam int HALF_WIDTH = TERM_WIDTH + LEVELS;
   localparam int FULL_WIDTH = HALF_WIDTH + 1;
-  localparam int TAG_DELAY  = 1 + LEVELS;
+  localparam int TAG_DELAY  = 2 + LEVELS;
 
   // round a derotated value to 8 bits
   function automatic logic [7:0] round8(input logic [15:0] value);
@@ -46,18 +46,21 @@ module dl_correlator #(
     signed_sum = a_wide + b_wide + {{(TERM_WIDTH-2){1'b0}}, negate_a && negate_b, negate_a ^ negate_b};
   endfunction
 
-  // Sum of magnitudes with one adder, the same way.
-  function automatic logic [15:0] magnitude_sum(input logic signed [FULL_WIDTH-1:0] a,
-                                               input logic signed [FULL_WIDTH-1:0] b);
-    logic [FULL_WIDTH:0] a_wide;
-    logic [FULL_WIDTH:0] b_wide;
+  // Sum of magnitudes with one adder. Each operand comes inverted when negative, and its sign
+  // adds the missing one as a carry.
+  function automatic logic [15:0] magnitude_sum(input logic [FULL_WIDTH-1:0] a, input logic negative_a,
+                                               input logic [FULL_WIDTH-1:0] b, input logic negative_b);
     logic [FULL_WIDTH:0] total;
-    a_wide = {1'b0, a ^ {FULL_WIDTH{a[FULL_WIDTH-1]}}};
-    b_wide = {1'b0, b ^ {FULL_WIDTH{b[FULL_WIDTH-1]}}};
-    total = a_wide + b_wide
-          + {{(FULL_WIDTH-1){1'b0}}, a[FULL_WIDTH-1] && b[FULL_WIDTH-1], a[FULL_WIDTH-1] ^ b[FULL_WIDTH-1]};
+    total = {1'b0, a} + {1'b0, b} + {{(FULL_WIDTH-1){1'b0}}, negative_a && negative_b, negative_a ^ negative_b};
     magnitude_sum = 16'(total);
   endfunction
+
+  // Register the reset here, so that the core reset tree ends at one flip-flop.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
 
   // round and shift into the stream's delay line
   logic [15:0]         rounded;
@@ -81,7 +84,7 @@ module dl_correlator #(
     assign take = sample_valid && sample_stream == 2'(s);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_local) begin
         started <= 1'b0;
       end else if (take) begin
         started <= 1'b1;
@@ -90,7 +93,7 @@ module dl_correlator #(
 
     clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (rst || !started || take),
+      .enable      (rst_local || !started || take),
       .test_enable (test_mode),
       .gclk        (clk_line)
     );
@@ -103,7 +106,7 @@ module dl_correlator #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       round_valid <= 1'b0;
     end else begin
       round_valid <= sample_valid;
@@ -116,20 +119,27 @@ module dl_correlator #(
     round_first  <= sample_first;
   end
 
+  // Select the stream's line with a one-hot code and register it, because the select fans out
+  // to every bit of the line.
+  logic [16*TAPS-1:0] selected;
+  logic [16*TAPS-1:0] window;
+
+  always_comb begin
+    selected = '0;
+    for (int s = 0; s < 4; s++) begin
+      selected = selected | (line[s] & {(16*TAPS){round_select[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= selected;
+  end
+
   // multiply by the conjugate taps, oldest sample in tap 0
-  logic [16*TAPS-1:0]           window;
   logic signed [TERM_WIDTH-1:0] c1_terms_i [HALF];
   logic signed [TERM_WIDTH-1:0] c1_terms_q [HALF];
   logic signed [TERM_WIDTH-1:0] c2_terms_i [HALF];
   logic signed [TERM_WIDTH-1:0] c2_terms_q [HALF];
-
-  // select the stream's line with a one-hot code
-  always_comb begin
-    window = '0;
-    for (int s = 0; s < 4; s++) begin
-      window = window | (line[s] & {(16*TAPS){round_select[s]}});
-    end
-  end
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     logic [7:0] x_i;
@@ -166,13 +176,13 @@ module dl_correlator #(
   dl_adder_tree #(.COUNT(HALF), .WIDTH(TERM_WIDTH)) u_c2_i (.clk(clk), .terms(c2_terms_i), .sum(c2_i));
   dl_adder_tree #(.COUNT(HALF), .WIDTH(TERM_WIDTH)) u_c2_q (.clk(clk), .terms(c2_terms_q), .sum(c2_q));
 
-  // delay the tags through the terms and the tree
+  // delay the tags through the window, the terms and the tree
   logic [TAG_DELAY-1:0] tag_valid;
   logic [1:0]           tag_stream [TAG_DELAY];
   logic [TAG_DELAY-1:0] tag_first;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       tag_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[TAG_DELAY-2:0], round_valid};
@@ -187,19 +197,26 @@ module dl_correlator #(
     end
   end
 
-  // full correlation
+  // full correlation, inverted when negative
   logic                         full_valid;
   logic [1:0]                   full_stream;
   logic                         full_first;
-  logic signed [FULL_WIDTH-1:0] full_i;
-  logic signed [FULL_WIDTH-1:0] full_q;
+  logic signed [FULL_WIDTH-1:0] sum_i;
+  logic signed [FULL_WIDTH-1:0] sum_q;
+  logic [FULL_WIDTH-1:0]        folded_i;
+  logic [FULL_WIDTH-1:0]        folded_q;
+  logic                         negative_i;
+  logic                         negative_q;
   logic signed [HALF_WIDTH-1:0] full_c1_i;
   logic signed [HALF_WIDTH-1:0] full_c1_q;
   logic signed [HALF_WIDTH-1:0] full_c2_i;
   logic signed [HALF_WIDTH-1:0] full_c2_q;
 
+  assign sum_i = FULL_WIDTH'(c1_i) + FULL_WIDTH'(c2_i);
+  assign sum_q = FULL_WIDTH'(c1_q) + FULL_WIDTH'(c2_q);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       full_valid <= 1'b0;
     end else begin
       full_valid <= tag_valid[TAG_DELAY-1];
@@ -209,8 +226,10 @@ module dl_correlator #(
   always_ff @(posedge clk) begin
     full_stream <= tag_stream[TAG_DELAY-1];
     full_first  <= tag_first[TAG_DELAY-1];
-    full_i      <= FULL_WIDTH'(c1_i) + FULL_WIDTH'(c2_i);
-    full_q      <= FULL_WIDTH'(c1_q) + FULL_WIDTH'(c2_q);
+    folded_i    <= sum_i ^ {FULL_WIDTH{sum_i[FULL_WIDTH-1]}};
+    folded_q    <= sum_q ^ {FULL_WIDTH{sum_q[FULL_WIDTH-1]}};
+    negative_i  <= sum_i[FULL_WIDTH-1];
+    negative_q  <= sum_q[FULL_WIDTH-1];
     full_c1_i   <= c1_i;
     full_c1_q   <= c1_q;
     full_c2_i   <= c2_i;
@@ -219,7 +238,7 @@ module dl_correlator #(
 
   // magnitude, with the valid flag decoded per stream for the peak search
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       corr_valid <= 4'b0000;
     end else begin
       corr_valid <= {3'b000, full_valid} << full_stream;
@@ -229,7 +248,7 @@ module dl_correlator #(
   always_ff @(posedge clk) begin
     corr_stream    <= full_stream;
     corr_first     <= full_first;
-    corr_magnitude <= magnitude_sum(full_i, full_q);
+    corr_magnitude <= magnitude_sum(folded_i, negative_i, folded_q, negative_q);
     corr_c1_i      <= full_c1_i;
     corr_c1_q      <= full_c1_q;
     corr_c2_i      <= full_c2_i;

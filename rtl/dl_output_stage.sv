@@ -1,6 +1,8 @@
 // Downlink beat buffer and output register
 
-module dl_output_stage (
+module dl_output_stage
+  import maloja_pkg::*;
+(
   input  logic        clk_div2,
   input  logic        rst_core,
   input  logic        rst_rf_core,
@@ -17,7 +19,7 @@ module dl_output_stage (
 );
 
   // one entry per read credit
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 5 + ROTATOR_LATENCY / 2;
 
   // Register the beat where it enters clk_div2, so that the path from clk_core carries no logic.
   logic        arrival_valid;
@@ -37,12 +39,12 @@ module dl_output_stage (
 
   // beat buffer
   logic [66:0] entry [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [2:0]  fill;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  fill;
   logic        buffer_empty;
 
-  assign buffer_empty = fill == 3'd0;
+  assign buffer_empty = fill == 4'd0;
 
   // output register, fed past the buffer when the buffer is empty
   logic out_valid;
@@ -66,19 +68,19 @@ module dl_output_stage (
 
   always_ff @(posedge clk_div2) begin
     if (rst_core || rst_rf_core) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
-      fill          <= 3'd0;
+      write_pointer <= 4'd0;
+      read_pointer  <= 4'd0;
+      fill          <= 4'd0;
       buffer_pop    <= 1'b0;
     end else begin
       buffer_pop <= load;
       if (store) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (load && !bypass) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
-      fill <= fill + {2'd0, store} - {2'd0, load && !bypass};
+      fill <= fill + {3'd0, store} - {3'd0, load && !bypass};
     end
   end
 

@@ -23,6 +23,13 @@ module dl_peak_search #(
   output logic [15:0]             peak_mag
 );
 
+  // Register the reset here, so that the core reset tree ends at one flip-flop.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // window state
   logic        open;
   logic [15:0] index;
@@ -37,29 +44,25 @@ module dl_peak_search #(
   assign better = magnitude > best_magnitude;
   assign late   = late_pending ? 16'd0 : late_value;
 
+  // open a window at the first sample and report the one it closes
   always_ff @(posedge clk) begin
-    if (rst) begin
-      open           <= 1'b0;
-      index          <= 16'd0;
-      previous       <= 16'd0;
-      best_index     <= 16'd0;
-      best_magnitude <= 16'd0;
-      early          <= 16'd0;
-      late_value     <= 16'd0;
-      late_pending   <= 1'b0;
-      peak_c1_i      <= '0;
-      peak_c1_q      <= '0;
-      peak_c2_i      <= '0;
-      peak_c2_q      <= '0;
-      peak_index     <= 16'd0;
-      peak_mag       <= 16'd0;
+    if (rst_local) begin
+      open       <= 1'b0;
+      peak_index <= 16'd0;
+      peak_mag   <= 16'd0;
     end else if (valid && first) begin
-      // report the closing window and open a new one at this sample
+      open <= 1'b1;
       if (open) begin
         peak_index <= best_index;
         peak_mag   <= best_magnitude;
       end
-      open           <= 1'b1;
+    end
+  end
+
+  // Track the peak. The window state needs no reset, because the first sample of a window
+  // loads all of it before the window can close.
+  always_ff @(posedge clk) begin
+    if (valid && first) begin
       index          <= 16'd1;
       previous       <= magnitude;
       best_index     <= 16'd0;

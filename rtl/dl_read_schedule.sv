@@ -20,9 +20,10 @@ module dl_read_schedule
   output logic [31:0] read_rate
 );
 
-  // Words read and not yet in the output register. Seven covers the seven clk_div2 cycles from a
-  // read decision to the return of its credit, so reads never wait on their own credits.
-  localparam logic [3:0] CREDITS = 4'd7;
+  // Words read and not yet in the output register. There is one credit for each clk_div2 cycle
+  // from a read decision to the return of its credit, so reads never wait on their own credits.
+  // Every two rotator stages add one clk_div2 cycle.
+  localparam logic [3:0] CREDITS = 4'(5 + ROTATOR_LATENCY / 2);
 
   // slot strobe as a toggle, fresh flags held beside it
   logic       strobe_toggle;

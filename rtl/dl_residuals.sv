@@ -6,7 +6,6 @@ module dl_residuals #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic [3:0]              close,
-  input  logic [1:0]              stream,
   input  logic [15:0]             early [4],
   input  logic [15:0]             late [4],
   input  logic signed [WIDTH-1:0] peak_c1_i [4],
@@ -32,6 +31,13 @@ module dl_residuals #(
     end
   endfunction
 
+  // Register the reset here, so that the core reset tree ends at one flip-flop.
+  logic rst_local;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // take the closing window's peak
   logic                    record_valid;
   logic [1:0]              record_stream;
@@ -43,7 +49,7 @@ module dl_residuals #(
   logic signed [WIDTH-1:0] record_c2_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       record_valid <= 1'b0;
     end else begin
       record_valid <= |close;
@@ -53,7 +59,7 @@ module dl_residuals #(
   // At most one stream closes in a cycle, so close is a one-hot select.
   always_ff @(posedge clk) begin
     if (|close) begin
-      record_stream <= stream;
+      record_stream <= {close[3] || close[2], close[3] || close[1]};
       record_early  <= '0;
       record_late   <= '0;
       record_c1_i   <= '0;
@@ -74,7 +80,11 @@ module dl_residuals #(
   end
 
   // Closes come at least two cycles apart, so one multiplier forms both cross products in turn.
-  logic [3:0]                      stage_valid;
+  // The first product leaves the multiplier four cycles after the record and the second one cycle
+  // later. Their difference is registered, and the stream terms are written on the next cycle.
+  localparam int STAGES = 6;
+
+  logic [STAGES-1:0]               stage_valid;
   logic signed [WIDTH-1:0]         operand_a;
   logic signed [WIDTH-1:0]         operand_b;
   logic signed [PRODUCT_WIDTH-1:0] product;
@@ -100,64 +110,96 @@ module dl_residuals #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 4'b0000;
+    if (rst_local) begin
+      stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], record_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], record_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
+    if (stage_valid[STAGES-3]) begin
       first_product <= product;
     end
   end
 
+  // frequency term of the window
+  logic signed [PRODUCT_WIDTH:0]  difference;
+  logic signed [TERM_WIDTH-1:0]   frequency_term;
+
+  assign difference = (PRODUCT_WIDTH+1)'(first_product) - (PRODUCT_WIDTH+1)'(product);
+
+  always_ff @(posedge clk) begin
+    frequency_term <= TERM_WIDTH'(difference >>> 11);
+  end
+
   // carry the timing term beside the multiplier
-  logic [1:0]         product_stream [4];
-  logic signed [16:0] timing_term [4];
+  logic [1:0]         product_stream [STAGES];
+  logic signed [16:0] timing_term [STAGES];
 
   always_ff @(posedge clk) begin
     product_stream[0] <= record_stream;
     timing_term[0]    <= $signed({1'b0, record_late}) - $signed({1'b0, record_early});
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < STAGES; i++) begin
       product_stream[i] <= product_stream[i-1];
       timing_term[i]    <= timing_term[i-1];
     end
   end
 
-  // per-stream terms of the last closed window
+  // Per-stream terms of the last closed window. The terms need no reset, because a carrier
+  // reads them only after both of its streams have written them.
   logic signed [16:0]           stream_timing [4];
   logic signed [TERM_WIDTH-1:0] stream_frequency [4];
   logic [3:0]                   stream_closed;
   logic [3:0]                   stream_done;
   logic [1:0]                   carrier_ready;
-  logic signed [PRODUCT_WIDTH:0] difference;
 
-  assign difference    = (PRODUCT_WIDTH+1)'(first_product) - (PRODUCT_WIDTH+1)'(product);
   assign carrier_ready = {&stream_closed[3:2], &stream_closed[1:0]};
   assign stream_done   = {carrier_ready[1], carrier_ready[1], carrier_ready[0], carrier_ready[0]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       stream_closed <= 4'b0000;
-      for (int s = 0; s < 4; s++) begin
-        stream_timing[s]    <= '0;
-        stream_frequency[s] <= '0;
-      end
     end else begin
       stream_closed <= stream_closed & ~stream_done;
-      if (stage_valid[3]) begin
-        stream_closed[product_stream[3]]    <= 1'b1;
-        stream_timing[product_stream[3]]    <= timing_term[3];
-        stream_frequency[product_stream[3]] <= TERM_WIDTH'(difference >>> 11);
+      if (stage_valid[STAGES-1]) begin
+        stream_closed[product_stream[STAGES-1]] <= 1'b1;
       end
     end
   end
 
-  // combine the two polarizations of each carrier
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stage_valid[STAGES-1]) begin
+      stream_timing[product_stream[STAGES-1]]    <= timing_term[STAGES-1];
+      stream_frequency[product_stream[STAGES-1]] <= frequency_term;
+    end
+  end
+
+  // sum the two polarizations of each carrier
+  logic [1:0]                  sum_valid;
+  logic signed [SUM_WIDTH-1:0] sum_t [2];
+  logic signed [SUM_WIDTH-1:0] sum_f [2];
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      sum_valid <= 2'b00;
+    end else begin
+      sum_valid <= carrier_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (carrier_ready[c]) begin
+        sum_t[c] <= SUM_WIDTH'(stream_timing[2*c]) + SUM_WIDTH'(stream_timing[2*c+1]);
+        sum_f[c] <= SUM_WIDTH'(stream_frequency[2*c]) + SUM_WIDTH'(stream_frequency[2*c+1]);
+      end
+    end
+  end
+
+  // saturate the carrier residuals
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
       for (int c = 0; c < 2; c++) begin
         resid_t[c] <= 16'd0;
         resid_f[c] <= 16'd0;
@@ -165,10 +207,10 @@ module dl_residuals #(
       resid_valid <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        resid_valid[c] <= carrier_ready[c];
-        if (carrier_ready[c]) begin
-          resid_t[c] <= saturate16(SUM_WIDTH'(stream_timing[2*c]) + SUM_WIDTH'(stream_timing[2*c+1]));
-          resid_f[c] <= saturate16(SUM_WIDTH'(stream_frequency[2*c]) + SUM_WIDTH'(stream_frequency[2*c+1]));
+        resid_valid[c] <= sum_valid[c];
+        if (sum_valid[c]) begin
+          resid_t[c] <= saturate16(sum_t[c]);
+          resid_f[c] <= saturate16(sum_f[c]);
         end
       end
     end

@@ -198,7 +198,6 @@ module dl_tracker
     .clk         (clk_core),
     .rst         (rst_core),
     .close       (close),
-    .stream      (corr_stream),
     .early       (early),
     .late        (late),
     .peak_c1_i   (peak_c1_i),

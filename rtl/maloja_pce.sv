@@ -57,6 +57,15 @@ module maloja_pce (
 
   // resets and divider
   logic       rst_core;
+  logic       rst_uplink;
+  logic       rst_downlink;
+  logic       rst_orbit;
+  logic       rst_slot;
+  logic       rst_config;
+  logic       rst_fifos;
+  logic       rst_rf_uplink;
+  logic       rst_rf_downlink;
+  logic       rst_rf_fifos;
   logic       rst_rf;
   logic       rst_gnss;
   logic       rst_rf_core;
@@ -76,6 +85,15 @@ module maloja_pce (
     .gnss_rst_n    (gnss_rst_n),
     .test_mode     (test_mode),
     .rst_core      (rst_core),
+    .rst_uplink    (rst_uplink),
+    .rst_downlink  (rst_downlink),
+    .rst_orbit     (rst_orbit),
+    .rst_slot      (rst_slot),
+    .rst_config    (rst_config),
+    .rst_fifos     (rst_fifos),
+    .rst_rf_uplink (rst_rf_uplink),
+    .rst_rf_downlink (rst_rf_downlink),
+    .rst_rf_fifos  (rst_rf_fifos),
     .rst_rf        (rst_rf),
     .rst_gnss      (rst_gnss),
     .rst_rf_core   (rst_rf_core),
@@ -89,6 +107,8 @@ module maloja_pce (
   );
 
   // configuration
+  logic                    config_ready;
+  logic                    config_rsp_valid;
   config_t                 cfg;
   logic [2*CORR_TAPS-1:0]  sync_taps;
   logic [STATUS_BITS-1:0]  events;
@@ -113,13 +133,13 @@ module maloja_pce (
     .clk_core       (clk_core),
     .en_div2        (en_div2),
     .test_mode      (test_mode),
-    .rst_core       (rst_core),
+    .rst_core       (rst_config),
     .cfg_data       (cfg_data),
     .cfg_last       (cfg_last),
     .cfg_valid      (cfg_valid),
-    .cfg_ready      (cfg_ready),
+    .cfg_ready      (config_ready),
     .cfg_rsp_data   (cfg_rsp_data),
-    .cfg_rsp_valid  (cfg_rsp_valid),
+    .cfg_rsp_valid  (config_rsp_valid),
     .cfg_rsp_ready  (cfg_rsp_ready),
     .cfg            (cfg),
     .sync_taps      (sync_taps),
@@ -161,7 +181,7 @@ module maloja_pce (
     .clk_core         (clk_core),
     .en_div2          (en_div2),
     .test_mode        (test_mode),
-    .rst_core         (rst_core),
+    .rst_core         (rst_slot),
     .div_phase        (div_phase),
     .slot_period      (cfg.slot_period),
     .strobe           (strobe),
@@ -189,7 +209,7 @@ module maloja_pce (
     .clk_core         (clk_core),
     .en_div4          (en_div4),
     .test_mode        (test_mode),
-    .rst_core         (rst_core),
+    .rst_core         (rst_orbit),
     .clk_gnss         (clk_gnss),
     .rst_gnss         (rst_gnss),
     .rst_gnss_core    (rst_gnss_core),
@@ -238,9 +258,9 @@ module maloja_pce (
     .en_div2        (en_div2),
     .test_mode      (test_mode),
     .clk_rf         (clk_rf),
-    .rst_core       (rst_core),
+    .rst_core       (rst_fifos),
     .rst_rf         (rst_rf),
-    .rst_rf_core    (rst_rf_core),
+    .rst_rf_core    (rst_rf_fifos),
     .rst_core_rf    (rst_core_rf),
     .ul_wr_valid    (ul_wr_valid),
     .ul_wr_stream   (ul_wr_stream),
@@ -262,6 +282,7 @@ module maloja_pce (
   );
 
   // uplink corrector
+  logic       uplink_tready;
   logic [1:0] ev_ul_late;
   logic       ev_adv_range;
   logic       ev_interleave;
@@ -270,14 +291,14 @@ module maloja_pce (
     .clk_core      (clk_core),
     .en_div2       (en_div2),
     .test_mode     (test_mode),
-    .rst_core      (rst_core),
-    .rst_rf_core   (rst_rf_core),
+    .rst_core      (rst_uplink),
+    .rst_rf_core   (rst_rf_uplink),
     .div_phase     (div_phase),
     .bb_ul_tdata   (bb_ul_tdata),
     .bb_ul_tdest   (bb_ul_tdest),
     .bb_ul_tuser   (bb_ul_tuser),
     .bb_ul_tvalid  (bb_ul_tvalid),
-    .bb_ul_tready  (bb_ul_tready),
+    .bb_ul_tready  (uplink_tready),
     .ul_word       (ul_word),
     .ul_word_valid (ul_word_valid),
     .ul_word_pop   (ul_word_pop),
@@ -293,12 +314,14 @@ module maloja_pce (
   );
 
   // downlink tracker
+  logic downlink_tvalid;
+
   dl_tracker u_downlink (
     .clk_core      (clk_core),
     .en_div2       (en_div2),
     .test_mode     (test_mode),
-    .rst_core      (rst_core),
-    .rst_rf_core   (rst_rf_core),
+    .rst_core      (rst_downlink),
+    .rst_rf_core   (rst_rf_downlink),
     .div_phase     (div_phase),
     .strobe        (strobe),
     .dl_word       (dl_word),
@@ -311,7 +334,7 @@ module maloja_pce (
     .bb_dl_tdata   (bb_dl_tdata),
     .bb_dl_tdest   (bb_dl_tdest),
     .bb_dl_tuser   (bb_dl_tuser),
-    .bb_dl_tvalid  (bb_dl_tvalid),
+    .bb_dl_tvalid  (downlink_tvalid),
     .bb_dl_tready  (bb_dl_tready),
     .resid_t       (resid_t),
     .resid_f       (resid_f),
@@ -319,6 +342,12 @@ module maloja_pce (
     .peak_index    (peak_index),
     .peak_mag      (peak_mag)
   );
+
+  // gate the baseband handshakes with the core reset, which asserts at once
+  assign bb_ul_tready  = uplink_tready && !rst_core;
+  assign bb_dl_tvalid  = downlink_tvalid && !rst_core;
+  assign cfg_ready     = config_ready && !rst_core;
+  assign cfg_rsp_valid = config_rsp_valid && !rst_core;
 
   // status events
   assign events[ST_UL_LATE_A]   = ev_ul_late[0];

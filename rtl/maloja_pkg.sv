@@ -3,7 +3,7 @@
 package maloja_pkg;
 
   // correlator length, 16 to 48 taps
-  localparam int CORR_TAPS = 32;
+  localparam int CORR_TAPS = 16;
   localparam int SYNC_WORDS = (CORR_TAPS + 15) / 16;
 
   // slot timing
@@ -17,7 +17,7 @@ package maloja_pkg;
 
   // pipeline latencies shared by the uplink and downlink
   localparam int SINCOS_LATENCY = 2;
-  localparam int ROTATOR_LATENCY = 4;
+  localparam int ROTATOR_LATENCY = 6;
 
   // correction word
   typedef struct packed {

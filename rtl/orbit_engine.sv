@@ -497,6 +497,28 @@ module orbit_engine
     take = !trial[51] && !(instruction.op == OP_DIV && first_iteration && root == '0);
   end
 
+  // capture the residuals
+  // The residuals come from clk_core flops and have one clk_core period to reach a clk_div4 flop, so
+  // they are copied before the loop arithmetic. They change with the start toggle, so the copy is
+  // settled three cycles before the first OP_LOOP.
+  logic signed [15:0] error_t [2];
+  logic signed [15:0] error_f [2];
+  logic [1:0]         error_fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      error_fresh <= '0;
+    else
+      error_fresh <= resid_fresh;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      error_t[n] <= resid_t[n];
+      error_f[n] <= resid_f[n];
+    end
+  end
+
   // update one loop term
   logic               loop_carrier;
   logic               loop_frequency;
@@ -513,7 +535,7 @@ module orbit_engine
     loop_carrier      = instruction.arg[2];
     loop_frequency    = instruction.arg[1];
     loop_proportional = instruction.arg[0];
-    loop_error        = loop_frequency ? resid_f[loop_carrier] : resid_t[loop_carrier];
+    loop_error        = loop_frequency ? error_f[loop_carrier] : error_t[loop_carrier];
     case ({loop_frequency, loop_proportional})
       2'b00:   loop_shift = settings.ki_t;
       2'b01:   loop_shift = settings.kp_t;
@@ -654,7 +676,7 @@ module orbit_engine
           end
         end
         OP_LOOP: begin
-          if (!settings.loops || resid_fresh[loop_carrier])
+          if (!settings.loops || error_fresh[loop_carrier])
             case (instruction.arg[1:0])
               2'd0:    integral_t[loop_carrier] <= loop_value;
               2'd1:    trim_t[loop_carrier] <= loop_value;

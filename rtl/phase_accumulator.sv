@@ -13,43 +13,58 @@ module phase_accumulator (
   output logic [31:0] theta
 );
 
+  // The frequency of a stream is {frequency_high, frequency_low} + (carry << 16). The carry out
+  // of the low half is held for one update and enters the next high sum as a carry in. This
+  // keeps every adder in the state loop at 32 bits or less.
   logic [31:0] phase [4];
-  logic [47:0] frequency_state [4];
+  logic [31:0] frequency_high [4];
+  logic [15:0] frequency_low [4];
+  logic        carry [4];
 
-  logic [31:0] phase_now;
-  logic [47:0] frequency_now;
-  logic [31:0] phase_loaded;
-  logic [31:0] phase_advanced;
-  logic [47:0] frequency_loaded;
-  logic [47:0] frequency_advanced;
-  logic [31:0] phase_next;
-  logic [47:0] frequency_next;
+  // prepare the loaded frequency
+  logic [31:0] loaded_high;
+  logic [31:0] rate_high;
 
-  // select the stream
-  assign phase_now     = phase[stream];
-  assign frequency_now = frequency_state[stream];
+  assign rate_high   = {{16{rate[31]}}, rate[31:16]};
+  assign loaded_high = frequency + rate_high;
 
   // update once per sample
-  // Both outcomes are summed in parallel and the load selects after the adders, to keep the
-  // stream loop to one mux, one carry chain and the write enable.
-  assign phase_loaded       = phase_now + step;
-  assign phase_advanced     = phase_now + frequency_now[47:16];
-  assign frequency_loaded   = {frequency + {{16{rate[31]}}, rate[31:16]}, rate[15:0]};
-  assign frequency_advanced = frequency_now + {{16{rate[31]}}, rate};
-  assign phase_next         = load ? phase_loaded : phase_advanced;
-  assign frequency_next     = load ? frequency_loaded : frequency_advanced;
+  // Every stream has its own adders. The stream select is then only a write enable and stays
+  // out of the one-cycle state loop.
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic        write;
+    logic [31:0] phase_addend;
+    logic        phase_carry;
+    logic [31:0] phase_next;
+    logic [16:0] low_sum;
+    logic [31:0] high_sum;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < 4; s++) begin
-        phase[s]           <= '0;
-        frequency_state[s] <= '0;
+    assign write        = valid && stream == 2'(s);
+    assign phase_addend = load ? step : frequency_high[s];
+    assign phase_carry  = !load && carry[s];
+    assign phase_next   = phase[s] + phase_addend + 32'(phase_carry);
+    assign low_sum      = 17'(frequency_low[s]) + 17'(rate[15:0]);
+    assign high_sum     = frequency_high[s] + rate_high + 32'(carry[s]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase[s]          <= '0;
+        frequency_high[s] <= '0;
+        frequency_low[s]  <= '0;
+        carry[s]          <= 1'b0;
+      end else if (write) begin
+        phase[s]          <= phase_next;
+        frequency_high[s] <= load ? loaded_high : high_sum;
+        frequency_low[s]  <= load ? rate[15:0] : low_sum[15:0];
+        carry[s]          <= !load && low_sum[16];
       end
-    end else if (valid) begin
-      phase[stream]           <= phase_next;
-      frequency_state[stream] <= frequency_next;
     end
   end
+
+  // select the stream for theta
+  logic [31:0] phase_now;
+
+  assign phase_now = phase[stream];
 
   // form theta
   always_ff @(posedge clk) begin

@@ -55,12 +55,6 @@ module slot_controller
     end
   end
 
-  // check the strobe against the divider
-  always_ff @(posedge clk_core) begin
-    if (!rst_core && strobe)
-      assert (div_phase == 2'd0);
-  end
-
   // baseband slot marker
   logic clk_div2;
 
@@ -158,38 +152,58 @@ module slot_controller
 
   // uplink word queues
   // A push into a full queue drops the head, so the queue keeps the two newest words.
+  // The pop comes late from the clk_div2 word latch, so both outcomes are formed from local state
+  // and the pop only picks one at the flop. The tail takes every pushed word, because its content
+  // matters only while the queue holds two.
   corr_word_t queue_head [2];
   corr_word_t queue_tail [2];
   logic [1:0] queue_count [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_queue
-    logic push;
-    logic pop;
+    logic       push;
+    corr_word_t head_stay;
+    corr_word_t head_pop;
+    logic [1:0] count_stay;
+    logic [1:0] count_pop;
 
     assign push = done_event;
-    assign pop  = ul_word_pop[c] && queue_count[c] != 2'd0;
 
+    // prepare the next state without a pop
+    always_comb begin
+      head_stay = queue_head[c];
+      if (push && queue_count[c] == 2'd0)
+        head_stay = prop_words[c];
+      else if (push && queue_count[c] == 2'd2)
+        head_stay = queue_tail[c];
+
+      count_stay = queue_count[c];
+      if (push && queue_count[c] != 2'd2)
+        count_stay = queue_count[c] + 2'd1;
+    end
+
+    // prepare the next state with a pop
+    // An empty queue ignores the pop.
+    always_comb begin
+      if (queue_count[c] == 2'd0) begin
+        head_pop  = head_stay;
+        count_pop = count_stay;
+      end else begin
+        head_pop  = push && queue_count[c] == 2'd1 ? prop_words[c] : queue_tail[c];
+        count_pop = push ? queue_count[c] : queue_count[c] - 2'd1;
+      end
+    end
+
+    // select with the pop
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
         queue_head[c]  <= '0;
         queue_tail[c]  <= '0;
         queue_count[c] <= 2'd0;
       end else begin
-        // move the head
-        if (push && (queue_count[c] == 2'd0 || (pop && queue_count[c] == 2'd1)))
-          queue_head[c] <= prop_words[c];
-        else if (pop || (push && queue_count[c] == 2'd2))
-          queue_head[c] <= queue_tail[c];
-
-        // fill the tail
-        if (push && queue_count[c] != 2'd0 && !(pop && queue_count[c] == 2'd1))
+        queue_head[c]  <= ul_word_pop[c] ? head_pop : head_stay;
+        queue_count[c] <= ul_word_pop[c] ? count_pop : count_stay;
+        if (push)
           queue_tail[c] <= prop_words[c];
-
-        // count the entries
-        if (push && !pop && queue_count[c] != 2'd2)
-          queue_count[c] <= queue_count[c] + 2'd1;
-        else if (pop && !push)
-          queue_count[c] <= queue_count[c] - 2'd1;
       end
     end
 

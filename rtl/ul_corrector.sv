@@ -39,9 +39,10 @@ module ul_corrector (
   // Stage numbers count clk_core cycles from the cycle in which a sample leaves the beat
   // register. The rotator output must fall on an even stage, so that the later sample of a
   // beat ends on a clk_div2 edge.
-  localparam int FARROW_LATENCY = 9;
-  localparam int STEP_LATENCY = 3;
-  localparam int ROTATE_STAGE = 1 + FARROW_LATENCY;
+  localparam int HISTORY_LATENCY = 3;
+  localparam int FILTER_LATENCY = 13;
+  localparam int STEP_LATENCY = 4;
+  localparam int ROTATE_STAGE = HISTORY_LATENCY + FILTER_LATENCY;
   localparam int OUTPUT_STAGE = ROTATE_STAGE + ROTATOR_LATENCY;
   localparam int THETA_STAGE = 1 + STEP_LATENCY + 1;
   localparam int THETA_DELAY = ROTATE_STAGE - SINCOS_LATENCY - THETA_STAGE;
@@ -138,12 +139,20 @@ module ul_corrector (
   );
 
   // interpolate I and Q
+  logic [15:0]        fraction_d [1:HISTORY_LATENCY-1];
   logic signed [15:0] delayed [2];
+
+  always_ff @(posedge clk_core) begin
+    fraction_d[1] <= latched_fraction;
+    for (int i = 2; i < HISTORY_LATENCY; i++) begin
+      fraction_d[i] <= fraction_d[i-1];
+    end
+  end
 
   for (genvar k = 0; k < 2; k++) begin : g_farrow
     ul_farrow_filter u_filter (
       .clk      (clk_core),
-      .fraction (latched_fraction),
+      .fraction (fraction_d[HISTORY_LATENCY-1]),
       .diff3    (diff3[k]),
       .diff2    (diff2[k]),
       .diff1    (diff1[k]),

@@ -10,91 +10,117 @@ module ul_farrow_filter (
   output logic signed [15:0] y
 );
 
-  // Each Horner step multiplies by the two bytes of mu in one stage and adds the shifted
-  // products to the next difference in the following stage. The next difference enters at
-  // bit 16, so the sum shifted right by 16 equals h + d exactly.
+  // Each Horner step takes three cycles. The first forms the products by the four nibbles of mu,
+  // the second adds nibble pairs and the third adds both pairs and the next difference at bit 16.
+  // The step result is that sum shifted right by 16, which equals h + d exactly. The first two
+  // step results keep 22 bits.
+  localparam int STEPS = 3;
 
-  logic [15:0]        fraction_d [1:4];
-  logic signed [19:0] diff2_d;
-  logic signed [19:0] diff1_d [1:3];
-  logic signed [18:0] centre6_d [1:5];
+  // Shifted adds keep each product four rows deep.
+  function automatic logic signed [27:0] times_nibble(input logic signed [22:0] value, input logic [3:0] nibble);
+    logic signed [27:0] wide;
+    wide = 28'(value);
+    return (nibble[0] ? wide : 28'sd0) + (nibble[1] ? wide <<< 1 : 28'sd0) + (nibble[2] ? wide <<< 2 : 28'sd0)
+           + (nibble[3] ? wide <<< 3 : 28'sd0);
+  endfunction
 
-  // carry the operands to their stage
+  logic signed [22:0] multiplicand [STEPS+1];
+  logic [15:0]        mu [STEPS];
+  logic signed [19:0] addend [STEPS];
+
+  // carry mu to its step
+  logic [15:0] fraction_d [1:3*STEPS-3];
+
   always_ff @(posedge clk) begin
     fraction_d[1] <= fraction;
-    diff2_d       <= diff2;
-    diff1_d[1]    <= diff1;
-    centre6_d[1]  <= centre6;
-    for (int i = 2; i <= 4; i++) begin
+    for (int i = 2; i <= 3 * STEPS - 3; i++) begin
       fraction_d[i] <= fraction_d[i-1];
     end
-    for (int i = 2; i <= 3; i++) begin
+  end
+
+  assign mu[0] = fraction;
+  assign mu[1] = fraction_d[3];
+  assign mu[2] = fraction_d[6];
+
+  // carry the differences to their step
+  logic signed [19:0] diff2_d [1:2];
+  logic signed [19:0] diff1_d [1:5];
+  logic signed [18:0] centre6_d [1:8];
+
+  always_ff @(posedge clk) begin
+    diff2_d[1]   <= diff2;
+    diff1_d[1]   <= diff1;
+    centre6_d[1] <= centre6;
+    diff2_d[2]   <= diff2_d[1];
+    for (int i = 2; i <= 5; i++) begin
       diff1_d[i] <= diff1_d[i-1];
     end
-    for (int i = 2; i <= 5; i++) begin
+    for (int i = 2; i <= 8; i++) begin
       centre6_d[i] <= centre6_d[i-1];
     end
   end
 
-  // add h3 to d2
-  logic signed [28:0] low3;
-  logic signed [28:0] high3;
-  logic signed [39:0] sum3;
-  logic signed [21:0] term3;
+  assign addend[0] = diff2_d[2];
+  assign addend[1] = diff1_d[5];
+  assign addend[2] = 20'(centre6_d[8]);
 
-  always_ff @(posedge clk) begin
-    low3  <= diff3 * $signed({1'b0, fraction[7:0]});
-    high3 <= diff3 * $signed({1'b0, fraction[15:8]});
-  end
+  // run the Horner steps h3, h2 and h1
+  assign multiplicand[0] = 23'(diff3);
 
-  assign sum3 = (40'(high3) <<< 8) + 40'(low3) + (40'(diff2_d) <<< 16);
+  for (genvar step = 0; step < STEPS; step++) begin : g_step
+    logic signed [27:0] part [4];
+    logic signed [31:0] pair_low;
+    logic signed [31:0] pair_high;
+    logic signed [19:0] addend_d;
+    logic signed [41:0] sum;
+    logic signed [22:0] term;
 
-  always_ff @(posedge clk) begin
-    term3 <= sum3[37:16];
-  end
+    // multiply by each nibble
+    always_ff @(posedge clk) begin
+      for (int n = 0; n < 4; n++) begin
+        part[n] <= times_nibble(multiplicand[step], mu[step][4*n +: 4]);
+      end
+    end
 
-  // add h2 to d1
-  logic signed [30:0] low2;
-  logic signed [30:0] high2;
-  logic signed [41:0] sum2;
-  logic signed [21:0] term2;
+    // add nibble pairs
+    always_ff @(posedge clk) begin
+      pair_low  <= 32'(part[0]) + (32'(part[1]) <<< 4);
+      pair_high <= 32'(part[2]) + (32'(part[3]) <<< 4);
+    end
 
-  always_ff @(posedge clk) begin
-    low2  <= term3 * $signed({1'b0, fraction_d[2][7:0]});
-    high2 <= term3 * $signed({1'b0, fraction_d[2][15:8]});
-  end
+    // add the pairs and the next difference
+    assign sum = (42'(pair_high) <<< 8) + 42'(pair_low) + (42'(addend[step]) <<< 16);
 
-  assign sum2 = (42'(high2) <<< 8) + 42'(low2) + (42'(diff1_d[3]) <<< 16);
+    always_ff @(posedge clk) begin
+      if (step < STEPS - 1) begin
+        term <= 23'($signed(sum[37:16]));
+      end else begin
+        term <= sum[38:16];
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    term2 <= sum2[37:16];
-  end
-
-  // add h1 to 6b
-  logic signed [30:0] low1;
-  logic signed [30:0] high1;
-  logic signed [41:0] sum1;
-  logic signed [22:0] term1;
-
-  always_ff @(posedge clk) begin
-    low1  <= term2 * $signed({1'b0, fraction_d[4][7:0]});
-    high1 <= term2 * $signed({1'b0, fraction_d[4][15:8]});
-  end
-
-  assign sum1 = (42'(high1) <<< 8) + 42'(low1) + (42'(centre6_d[5]) <<< 16);
-
-  always_ff @(posedge clk) begin
-    term1 <= sum1[38:16];
+    assign multiplicand[step+1] = term;
   end
 
   // scale by 10923 / 65536 and round
+  // 10923 is 5 * (2^11 + 2^7 + 2^3) + 3, so the shifted terms are summed in three pairwise stages.
+  logic signed [22:0] term1;
+  logic signed [25:0] five;
+  logic signed [25:0] three;
   logic signed [39:0] scaled_high;
   logic signed [39:0] scaled_low;
   logic signed [39:0] scaled;
 
+  assign term1 = multiplicand[STEPS];
+
   always_ff @(posedge clk) begin
-    scaled_high <= (40'(term1) <<< 13) + (40'(term1) <<< 11) + (40'(term1) <<< 9) + (40'(term1) <<< 7);
-    scaled_low  <= (40'(term1) <<< 5) + (40'(term1) <<< 3) + (40'(term1) <<< 1) + 40'(term1) + 40'sd32768;
+    five  <= (26'(term1) <<< 2) + 26'(term1);
+    three <= (26'(term1) <<< 1) + 26'(term1) + 26'sd32768;
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_high <= (40'(five) <<< 11) + (40'(five) <<< 7);
+    scaled_low  <= (40'(five) <<< 3) + 40'(three);
   end
 
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ module ul_farrow_history (
   input  logic [1:0]         sample_stream,
   input  logic [31:0]        sample_data,
 
-  // one cycle later, I in index 0 and Q in index 1
+  // three cycles later, I in index 0 and Q in index 1
   output logic signed [19:0] diff3 [2],
   output logic signed [19:0] diff2 [2],
   output logic signed [19:0] diff1 [2],
@@ -33,23 +33,45 @@ module ul_farrow_history (
     end
   end
 
-  // form d3, d2, d1 and 6b
+  // form d3, d2, d1 and 6b over three cycles
+  // d3 = 3(b - c) + (d - a), d2 = 3(a + c - 2b), d1 = (6c - 2a) - (3b + d) and 6b, all modulo 2^20
   for (genvar k = 0; k < 2; k++) begin : g_component
     logic signed [19:0] a;
     logic signed [19:0] b;
     logic signed [19:0] c;
     logic signed [19:0] d;
 
-    assign a = 20'($signed(older[sample_stream][16*k +: 16]));
-    assign b = 20'($signed(old[sample_stream][16*k +: 16]));
-    assign c = 20'($signed(last[sample_stream][16*k +: 16]));
-    assign d = 20'($signed(sample_data[16*k +: 16]));
+    // read the stream history
+    always_ff @(posedge clk) begin
+      a <= 20'($signed(older[sample_stream][16*k +: 16]));
+      b <= 20'($signed(old[sample_stream][16*k +: 16]));
+      c <= 20'($signed(last[sample_stream][16*k +: 16]));
+      d <= 20'($signed(sample_data[16*k +: 16]));
+    end
+
+    // form the partial sums
+    logic signed [19:0] b_less_c;
+    logic signed [19:0] d_less_a;
+    logic signed [19:0] curve;
+    logic signed [19:0] positive1;
+    logic signed [19:0] negative1;
+    logic signed [19:0] b_times6;
 
     always_ff @(posedge clk) begin
-      diff3[k]   <= (b <<< 1) + b - (c <<< 1) - c - a + d;
-      diff2[k]   <= (a <<< 1) + a - (b <<< 2) - (b <<< 1) + (c <<< 1) + c;
-      diff1[k]   <= (c <<< 2) + (c <<< 1) - (a <<< 1) - (b <<< 1) - b - d;
-      centre6[k] <= 19'((b <<< 2) + (b <<< 1));
+      b_less_c  <= b - c;
+      d_less_a  <= d - a;
+      curve     <= a + c - (b <<< 1);
+      positive1 <= (c <<< 2) + (c <<< 1) - (a <<< 1);
+      negative1 <= (b <<< 1) + b + d;
+      b_times6  <= (b <<< 2) + (b <<< 1);
+    end
+
+    // combine
+    always_ff @(posedge clk) begin
+      diff3[k]   <= (b_less_c <<< 1) + b_less_c + d_less_a;
+      diff2[k]   <= (curve <<< 1) + curve;
+      diff1[k]   <= positive1 - negative1;
+      centre6[k] <= 19'(b_times6);
     end
   end
 

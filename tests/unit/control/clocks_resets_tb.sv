@@ -15,6 +15,7 @@ module clocks_resets_tb;
   logic       rst_rf;
   logic       rst_gnss;
   logic       rst_rf_core;
+  logic       rst_slot;
   logic       rst_core_rf;
   logic       rst_gnss_core;
   logic       rst_core_gnss;
@@ -40,6 +41,7 @@ module clocks_resets_tb;
     .gnss_rst_n    (gnss_rst_n),
     .test_mode     (test_mode),
     .rst_core      (rst_core),
+    .rst_slot      (rst_slot),
     .rst_rf        (rst_rf),
     .rst_gnss      (rst_gnss),
     .rst_rf_core   (rst_rf_core),
@@ -67,7 +69,7 @@ module clocks_resets_tb;
   endtask
 
   // follow the divider from edge 0
-  // Edge 0 is the first clk_core edge at which rst_core is found low.
+  // Edge 0 is the first clk_core edge at which the units' reset copy (rst_slot) is found low.
   int  edge_number = 0;
   bit  tracking = 1'b0;
   bit  reset_before = 1'b1;
@@ -76,7 +78,7 @@ module clocks_resets_tb;
   always @(posedge clk_core) begin
     bit reset_at_edge;
 
-    reset_at_edge = rst_core;
+    reset_at_edge = rst_slot;
     #0.1;
 
     // skip the power-up edges, where the gate enables are still unknown

@@ -14,6 +14,7 @@ module reset_unknown_tb;
   logic                   gnss_rst_n = 1'b0;
   logic                   test_mode = 1'b0;
   logic                   rst_core;
+  logic                   rst_slot;
   logic                   rst_rf;
   logic                   rst_gnss;
   logic                   rst_rf_core;
@@ -87,6 +88,7 @@ module reset_unknown_tb;
     .gnss_rst_n    (gnss_rst_n),
     .test_mode     (test_mode),
     .rst_core      (rst_core),
+    .rst_slot      (rst_slot),
     .rst_rf        (rst_rf),
     .rst_gnss      (rst_gnss),
     .rst_rf_core   (rst_rf_core),
@@ -103,7 +105,7 @@ module reset_unknown_tb;
     .clk_core          (clk_core),
     .en_div2           (en_div2),
     .test_mode         (test_mode),
-    .rst_core          (rst_core),
+    .rst_core          (rst_slot),
     .div_phase         (div_phase),
     .slot_period       (cfg.slot_period),
     .strobe            (strobe),

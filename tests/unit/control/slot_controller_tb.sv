@@ -12,6 +12,7 @@ module slot_controller_tb;
   logic        rst_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        rst_core;
+  logic        rst_raw;
   logic [1:0]  div_phase;
   logic        en_div2;
   logic        en_div4;
@@ -51,7 +52,8 @@ module slot_controller_tb;
     .clk_gnss      (clk_gnss),
     .gnss_rst_n    (rst_n),
     .test_mode     (test_mode),
-    .rst_core      (rst_core),
+    .rst_core      (rst_raw),
+    .rst_slot      (rst_core),
     .rst_rf        (),
     .rst_gnss      (),
     .rst_rf_core   (),

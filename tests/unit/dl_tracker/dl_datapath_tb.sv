@@ -7,6 +7,7 @@ module dl_datapath_tb;
   import maloja_pkg::*;
 
   localparam int HALF_WIDTH = 10 + $clog2(CORR_TAPS / 2);
+  localparam int Y_DELAY    = 1 + SINCOS_LATENCY + ROTATOR_LATENCY;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -143,8 +144,8 @@ module dl_datapath_tb;
     logic [31:0] expected_y [$];
     logic [31:0] expected_x [$];
     logic [31:0] expected_corr [$];
-    logic [31:0] x_line [8];
-    bit          valid_line [8];
+    logic [31:0] x_line [Y_DELAY+1];
+    bit          valid_line [Y_DELAY+1];
 
     for (int i = 0; i < 8192; i++) begin
       nco[i] = 'x;
@@ -162,14 +163,15 @@ module dl_datapath_tb;
     @(posedge clk);
 
     // Drive one sample a cycle. theta leaves the accumulator one cycle later, the sample meets its
-    // sine and cosine at the rotator three cycles after the accumulator, and y follows four later.
+    // sine and cosine at the rotator three cycles after the accumulator, and y follows
+    // ROTATOR_LATENCY cycles later.
     records = int'(nco[0]);
     $display("derotator: %0d samples", records);
     compared = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i <= Y_DELAY; i++) begin
       valid_line[i] = 1'b0;
     end
-    for (int n = 0; n < records + 8; n++) begin
+    for (int n = 0; n < records + Y_DELAY + 1; n++) begin
       base = 1 + 9 * n;
       @(negedge clk);
       acc_valid = n < records;
@@ -181,7 +183,7 @@ module dl_datapath_tb;
         acc_frequency = nco[base+4];
         acc_rate      = nco[base+5];
       end
-      for (int i = 7; i > 0; i--) begin
+      for (int i = Y_DELAY; i > 0; i--) begin
         x_line[i] = x_line[i-1];
         valid_line[i] = valid_line[i-1];
       end
@@ -194,10 +196,10 @@ module dl_datapath_tb;
           fail($sformatf("sample %0d theta %h, expected %h", n - 1, theta, nco[1 + 9 * (n - 1) + 7]));
         end
       end
-      if (valid_line[7]) begin
+      if (valid_line[Y_DELAY]) begin
         compared++;
-        if (pair(y_i, y_q) != nco[1 + 9 * (n - 7) + 8]) begin
-          fail($sformatf("sample %0d y %h, expected %h", n - 7, pair(y_i, y_q), nco[1 + 9 * (n - 7) + 8]));
+        if (pair(y_i, y_q) != nco[1 + 9 * (n - Y_DELAY) + 8]) begin
+          fail($sformatf("sample %0d y %h, expected %h", n - Y_DELAY, pair(y_i, y_q), nco[1 + 9 * (n - Y_DELAY) + 8]));
         end
       end
     end

@@ -7,6 +7,9 @@ module ul_datapath_tb;
 
   localparam int FARROW_WORDS = 4;
   localparam int NCO_WORDS = 9;
+  localparam int HISTORY_LATENCY = 3;
+  localparam int FILTER_LATENCY = 13;
+  localparam int ROTATOR_CHECK = 2 + maloja_pkg::SINCOS_LATENCY + maloja_pkg::ROTATOR_LATENCY;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -143,7 +146,7 @@ module ul_datapath_tb;
           end
           theta_checked[chain]++;
         end
-        n = edge_count - 8;
+        n = edge_count - ROTATOR_CHECK;
         if (n >= 0 && n < nco_records[chain]) begin
           if ({rotated_q, rotated_i} !== field(n, 8)) begin
             $display("ERROR: chain %0d rotator record %0d: got %h, expected %h", chain, n, {rotated_q, rotated_i},
@@ -172,10 +175,10 @@ module ul_datapath_tb;
         farrow_stream <= 2'(farrow_field(n, 0));
         farrow_x      <= farrow_field(n, 2);
       end
-      if (n >= 1 && n - 1 < farrow_records) begin
-        farrow_fraction <= 16'(farrow_field(n - 1, 1));
+      if (n >= HISTORY_LATENCY && n - HISTORY_LATENCY < farrow_records) begin
+        farrow_fraction <= 16'(farrow_field(n - HISTORY_LATENCY, 1));
       end
-      n = edge_count - 11;
+      n = edge_count - 1 - HISTORY_LATENCY - FILTER_LATENCY;
       if (n >= 0 && n < farrow_records) begin
         if ({farrow_y[1], farrow_y[0]} !== farrow_field(n, 3)) begin
           $display("ERROR: Farrow record %0d: got %h, expected %h", n, {farrow_y[1], farrow_y[0]}, farrow_field(n, 3));
@@ -205,7 +208,8 @@ module ul_datapath_tb;
 
     repeat (4) @(negedge clk);
     rst = 1'b0;
-    wait (edge_count > farrow_records + 12 && edge_count > nco_records[0] + 9 && edge_count > nco_records[1] + 9);
+    wait (edge_count > farrow_records + 2 + HISTORY_LATENCY + FILTER_LATENCY
+          && edge_count > nco_records[0] + 1 + ROTATOR_CHECK && edge_count > nco_records[1] + 1 + ROTATOR_CHECK);
     @(negedge clk);
 
     $display("checked %0d Farrow outputs, %0d and %0d theta, %0d rotator and %0d derotator outputs, %0d errors",
