@@ -9,6 +9,7 @@ module clocks_resets (
   input  logic       gnss_rst_n,
   input  logic       test_mode,
   output logic       rst_core,
+  output logic       rst_port,
   output logic       rst_uplink,
   output logic       rst_downlink,
   output logic       rst_orbit,
@@ -104,6 +105,24 @@ module clocks_resets (
       en_div4   <= div_phase == 2'd2;
     end
   end
+
+  // Release the baseband port gating on a clk_div2 edge, so that its path to the ports starts on the clock
+  // that times them. It still asserts at once, and the units leave reset on clk_core edges either side of it,
+  // which only holds a port idle for a cycle longer.
+  logic clk_div2_port;
+
+  clock_gate u_div2_gate_port (
+    .clk         (clk_core),
+    .enable      (en_div2),
+    .test_enable (test_mode),
+    .gclk        (clk_div2_port)
+  );
+
+  reset_sync u_port_reset (
+    .clk      (clk_div2_port),
+    .rst_in_n (rst_n),
+    .rst_out  (rst_port)
+  );
 
   // forwarded baseband clock
   clock_gate u_bb_clk_gate (

@@ -57,6 +57,7 @@ module maloja_pce (
 
   // resets and divider
   logic       rst_core;
+  logic       rst_port;
   logic       rst_uplink;
   logic       rst_downlink;
   logic       rst_orbit;
@@ -85,6 +86,7 @@ module maloja_pce (
     .gnss_rst_n    (gnss_rst_n),
     .test_mode     (test_mode),
     .rst_core      (rst_core),
+    .rst_port      (rst_port),
     .rst_uplink    (rst_uplink),
     .rst_downlink  (rst_downlink),
     .rst_orbit     (rst_orbit),
@@ -343,11 +345,11 @@ module maloja_pce (
     .peak_mag      (peak_mag)
   );
 
-  // gate the baseband handshakes with the core reset, which asserts at once
-  assign bb_ul_tready  = uplink_tready && !rst_core;
-  assign bb_dl_tvalid  = downlink_tvalid && !rst_core;
-  assign cfg_ready     = config_ready && !rst_core;
-  assign cfg_rsp_valid = config_rsp_valid && !rst_core;
+  // gate the baseband handshakes with the port reset, which asserts at once
+  assign bb_ul_tready  = uplink_tready && !rst_port;
+  assign bb_dl_tvalid  = downlink_tvalid && !rst_port;
+  assign cfg_ready     = config_ready && !rst_port;
+  assign cfg_rsp_valid = config_rsp_valid && !rst_port;
 
   // status events
   assign events[ST_UL_LATE_A]   = ev_ul_late[0];
