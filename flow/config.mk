@@ -27,6 +27,10 @@ export ASAP7_USE_VT = LVT RVT
 export SYNTH_ARGS   = -noabc
 export ADDER_MAP_FILE =
 
+# Map multi-operand sums (Yosys $macc) through Booth and a Han-Carlson final adder. Without this they
+# become ripple chains of full adders, about 32 MAJ gates deep on the phase accumulator (run 4).
+export SYNTH_WRAPPED_OPERATORS = 1
+
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped for SDFH
 # after the floorplan. The platform assigns this list itself, hence override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
