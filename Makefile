@@ -14,7 +14,7 @@ model-test:
 
 # Testbench on the RTL, with mutants and coverage, through the sign-off command
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Unit testbenches
 unit-tests:

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by readers who had no part in it, by working concrete cases
 through it. A second review added cases R2-1 to R2-6. Each finding below was fixed in the plan and the
 specification. The last column names the testbench run (``+test=NAME``), script or sign-off check that covers
-it, and its state in the run named in the README.
+it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. A
+run on a routed database has not been made yet, so the rows that name one are open.
 
 .. list-table::
    :header-rows: 1

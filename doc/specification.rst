@@ -69,6 +69,14 @@ released through a ``reset_sync`` in its domain. ASAP7 has no scan flop with an 
 synchronizers use one. Control flops, every accumulator and every register held across slots have a
 synchronous reset. Pure datapath pipeline flops have none.
 
+The core reset reaches about 17,000 flops, too many for one tree in one clk_core cycle across the block. The
+synchronizer therefore feeds one register per unit in ``u_clocks`` (``rst_uplink``, ``rst_downlink`` and so on,
+kept apart in synthesis), and each copy drives only its own unit. Every copy releases on the same edge, so the
+divider, the slot counter and the units stay aligned. The baseband handshakes (``bb_ul_tready``,
+``bb_dl_tvalid``, ``cfg_ready``, ``cfg_rsp_valid``) are gated at the top by a separate synchronizer of ``rst_n``
+on clk_div2, which asserts at once and releases on a clk_div2 edge, so that the gating path starts on the clock
+that times those ports.
+
 The eight FIFOs with the advance bundle, and the GNSS fix FIFO, span two domains. Each side of such a structure
 is reset by its own domain's reset or by the other domain's reset brought over through a ``sync_2ff``. The
 foreign reset is therefore asserted on a local clock edge, and a running port is never changed asynchronously by

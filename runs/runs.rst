@@ -1,0 +1,17 @@
+Runs
+====
+
+Every run was made on this machine with the flow in ``flow/`` at the SS corner, 5% OCV and placed parasitics.
+Stages after placement have not been run, so hold, overflow and DRC are blank. Area is the standard-cell area
+without the macros.
+
+.. csv-table::
+   :header: "Run", "Stage reached", "WNS (ps)", "TNS (ns)", "Hold (ps)", "Overflow", "DRC", "Utilization", "Area (um2)"
+
+   "1", "synthesis, 32 taps", "", "", "", "", "", "", "14,996"
+   "2", "placement, no timing repair", "-617", "-680", "", "", "", "54%", "15,866"
+   "3", "placement, timing repair", "-440", "-420", "", "", "", "54%", "15,918"
+   "4", "placement, timing repair", "-381", "-311", "", "", "", "53%", "16,710"
+
+Records: ``run1_first_synthesis.rst``, ``run2_first_placement.rst``, ``run3_timing_repair.rst``,
+``run4_pipelined_rtl.rst``.

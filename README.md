@@ -45,7 +45,7 @@ scratch folder.
 | Command | Does |
 |---|---|
 | `make model-test` | the reference model's tests (pytest) |
-| `make bench` | the lock, the design description, the eight testbench runs and mutants, through `signoff` |
+| `make bench` | the lock, the design description, the eight testbench runs, mutants and coverage, through `signoff` |
 | `make unit-tests` | the unit testbenches under `tests/unit` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | one flow stage each, rerun only when an input's content changes |
 | `make early` | `signoff run --early` on the placed database |
@@ -53,7 +53,7 @@ scratch folder.
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run
-signoff/maloja_pce.toml --only lock,design,bench,mutants`, the flow through placement, the early sign-off of
+signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the early sign-off of
 the placed database and the floorplan check. The early sign-off fails on an unconstrained endpoint or a
 constraint that matches nothing, the floorplan check on a macro out of its place or orientation, and the power
 grid stage on an unconnected supply.
