@@ -36,7 +36,8 @@ $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
 	rm -rf $(FLOW_ORFS) $(FLOW_STAMPS)/synth.*
 	mkdir -p $(FLOW_STAMPS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
-	    WORK_HOME=$(abspath $(FLOW_ORFS)) NUM_CORES=$(FLOW_THREADS) synth
+	    WORK_HOME=$(abspath $(FLOW_ORFS)) NUM_CORES=$(FLOW_THREADS) \
+	    $(abspath $(FLOW_ORFS))/results/asap7/maloja_pce/base/1_2_yosys.v
 	cp $(FLOW_ORFS)/results/asap7/maloja_pce/base/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(FLOW_ORFS)/reports/asap7/maloja_pce/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
 	touch $@
