@@ -16,6 +16,7 @@ module maloja_pce_tb;
   localparam int REG_CRC_ERRORS = 'h10;
   localparam int REG_FRAME_ERRORS = 'h11;
   localparam int REG_GNSS_DROPS = 'h12;
+  localparam int REG_ADV_REPORT = 'h14;
   localparam int REG_TRACK = 'h17;
   localparam int REG_PEAK = 'h19;
   localparam int REG_MANUAL = 'h20;
@@ -28,6 +29,7 @@ module maloja_pce_tb;
   localparam int DL_LATENCY = 16;
   localparam int UL_START_WORDS = 40;
   localparam int UL_FILL_WORDS = 80;
+  localparam int THROTTLE_FLOOR = 60;
 
   // ports
   logic         clk_core = 1'b0;
@@ -243,6 +245,9 @@ module maloja_pce_tb;
   longint       ul_beats = 0;
   longint       ul_fill_max = 0;
   bit           ul_check_fill = 0;
+  longint       ul_throttle_fill = 0;
+  longint       ul_throttles = 0;
+  longint       ul_throttles_low = 0;
 
   function automatic void ul_reset_model();
     for (int c = 0; c < 2; c++) begin
@@ -392,6 +397,21 @@ module maloja_pce_tb;
     ul_words[stream]++;
     if (ul_check_fill && ul_fifo[stream].size() / 2 > ul_fill_max)
       ul_fill_max = ul_fifo[stream].size() / 2;
+  endfunction
+
+  // The bench's fill runs about 12 words below the design's, which counts against the published read
+  // pointer. A throttle far below the limit shows a published pointer that lags or jumps back.
+  function automatic void ul_note_throttle();
+    longint fill;
+    fill = 0;
+    for (int s = 0; s < 4; s++)
+      if (ul_fifo[s].size() / 2 > fill)
+        fill = ul_fifo[s].size() / 2;
+    if (ul_throttles == 0 || fill < ul_throttle_fill)
+      ul_throttle_fill = fill;
+    ul_throttles++;
+    if (fill < THROTTLE_FLOOR)
+      ul_throttles_low++;
   endfunction
 
   // L1 uplink source
@@ -1063,6 +1083,8 @@ module maloja_pce_tb;
   bit          dl_pending = 0;
   logic [66:0] dl_pending_beat = '0;
   realtime     dl_valid_since = 0.0;
+  bit          core_in_reset = 1;
+  longint      tready_reset_edges = 0;
   logic [31:0] cfg_responses [$];
   bit          rsp_pending = 0;
   logic [31:0] rsp_pending_data = '0;
@@ -1077,10 +1099,25 @@ module maloja_pce_tb;
       fail($sformatf("bb_clk rose %0.3f ns after its previous edge", $realtime - t_bb));
     t_bb = $realtime;
 
+    // check that bb_ul_tready stays low from rst_n falling until the first slot strobe
+    if (started && core_in_reset) begin
+      if (rst_n && bb_slot)
+        core_in_reset = 0;
+      else begin
+        tready_reset_edges++;
+        if (bb_ul_tready)
+          fail("bb_ul_tready high while the uplink logic was still in reset");
+      end
+    end
+
     // observe the slot strobes
     if (started && rst_n && bb_slot && !bb_slot_seen)
       observe_strobe();
     bb_slot_seen = bb_slot;
+
+    // record the fill at which bb_ul_tready holds back an offered beat
+    if (started && ul_check_fill && bb_ul_tvalid && !bb_ul_tready && rst_n && rf_rst_n)
+      ul_note_throttle();
 
     // take an uplink beat and offer the next
     if (started && bb_ul_tvalid && bb_ul_tready) begin
@@ -1199,6 +1236,7 @@ module maloja_pce_tb;
 
   always @(negedge rst_n) begin
     t_rst_fall = $realtime;
+    core_in_reset = 1;
     core_reset_models();
     ul_discard = 1;
     rf_flush = 1;
@@ -1417,6 +1455,23 @@ module maloja_pce_tb;
     gnss_last = 1'b0;
   endtask
 
+  // send fixes back to back, gnss_last on every fourth word
+  task automatic gnss_send_fixes(logic [31:0] words [$]);
+    @(posedge clk_gnss);
+    #(DRIVE_DELAY);
+    for (int i = 0; i < words.size(); i++) begin
+      gnss_data = words[i];
+      gnss_last = (i % 4 == 3);
+      gnss_valid = 1'b1;
+      @(posedge clk_gnss);
+      while (!gnss_ready)
+        @(posedge clk_gnss);
+      #(DRIVE_DELAY);
+    end
+    gnss_valid = 1'b0;
+    gnss_last = 1'b0;
+  endtask
+
   // Common steps
 
   task automatic release_resets();
@@ -1498,6 +1553,21 @@ module maloja_pce_tb;
     reg_write(REG_SLOT_PERIOD, SLOT_SHORT);
     for (int w = 0; w < 4; w++)
       write_manual(w, random_word(0, 1));
+
+    // Send beats without tuser first, so that every stream steps its phase from the reset state with
+    // no word loaded. A wrong start leaves an offset in the phase that the later slots show.
+    l1_plan.delete();
+    l1_stream = 0;
+    l1_rotation = 1;
+    l1_slot_length = 1 << 30;
+    l1_beat = 0;
+    l1_reanchor();
+    l1_on = 1;
+    say("L1 uplink starts without a slot start");
+    wait_cycles(20000);
+    l1_on = 0;
+    say($sformatf("L1 pauses after %0d beats without tuser", ul_beats));
+
     say("waiting for the first slot strobe after the reset slot");
     wait_strobe(1);
     rf_dl_on = 1;
@@ -1706,6 +1776,13 @@ module maloja_pce_tb;
       fail($sformatf("the uplink fill reached %0d words, above %0d", ul_fill_max, UL_FILL_WORDS));
     if (ul_fill_max < UL_FILL_WORDS - 10)
       fail($sformatf("bb_ul_tready throttled at %0d words, well below %0d", ul_fill_max, UL_FILL_WORDS));
+    say($sformatf("bb_ul_tready held back %0d beats, %0d of them with no FIFO at %0d words, the lowest fill %0d",
+                  ul_throttles, ul_throttles_low, THROTTLE_FLOOR, ul_throttle_fill));
+    if (ul_throttles < 100)
+      fail($sformatf("bb_ul_tready held back only %0d beats at full rate", ul_throttles));
+    else if (ul_throttles_low * 100 > ul_throttles)
+      fail($sformatf("bb_ul_tready held back %0d of %0d beats with every FIFO below %0d words", ul_throttles_low,
+                     ul_throttles, THROTTLE_FLOOR));
     ul_check_fill = 0;
 
     // stop L1 for a common stop and restart
@@ -2032,6 +2109,51 @@ module maloja_pce_tb;
     say("configuration run done");
   endtask
 
+  // read the word readback and the advance report of the last computation
+  task automatic orbit_read_words(output logic [31:0] words [12], output longint advance);
+    logic [31:0] report;
+    logic [31:0] fraction;
+    for (int i = 0; i < 12; i++)
+      reg_read(REG_WORD + i, words[i]);
+    reg_read(REG_ADV_REPORT, report);
+    reg_read(REG_ADV_REPORT + 1, fraction);
+    advance = (longint'(report[27:0]) << 16) | longint'(fraction[15:0]);
+  endtask
+
+  // Check the computation one slot later, without a new fix, against the one before. Its frequency
+  // is the second evaluation of the first, which gives the first one's rate.
+  task automatic orbit_check_next(string name);
+    logic [31:0] earlier [12];
+    logic [31:0] later [12];
+    longint      advance_earlier;
+    longint      advance_later;
+    longint      base;
+    longint      k_rate;
+    longint      expected;
+    int          index;
+    orbit_read_words(earlier, advance_earlier);
+    index = strobe_time.size();
+    wait_strobe(index);
+    wait_cycles(4100);
+    orbit_read_words(later, advance_later);
+    if (strobe_time.size() != index + 1)
+      fail($sformatf("orbit %s: the next computation was read after the following strobe", name));
+    base = longint'($signed(shadow_get('h07) << 4)) >>> 4;
+    k_rate = longint'(shadow_get('h06));
+    for (int w = 0; w < 4; w++) begin
+      expected = sat32(((longint'($signed(later[3 * w + 1])) - longint'($signed(earlier[3 * w + 1]))) * k_rate)
+                       >>> 16);
+      if (earlier[3 * w + 2] != 32'(expected))
+        fail($sformatf("orbit %s: word %0d rate %0d, the next slot's frequency gives %0d", name, w,
+                       $signed(earlier[3 * w + 2]), expected));
+      expected = sat32(advance_later - (base << 16));
+      if (later[3 * w] != 32'(expected))
+        fail($sformatf("orbit %s: word %0d advance %h one slot later, ADV_REPORT gives %h", name, w,
+                       later[3 * w], 32'(expected)));
+    end
+    say($sformatf("orbit case %s: rates and advances checked against the next slot", name));
+  endtask
+
   // orbit: vector cases from the model
   task automatic run_orbit();
     string       names [$];
@@ -2099,6 +2221,7 @@ module maloja_pce_tb;
         end
         if (strobe_time.size() != index + 1)
           fail($sformatf("orbit %s: the results were read after the following strobe", names[n]));
+        orbit_check_next(names[n]);
       end
       cases++;
       say($sformatf("orbit case %s: %0d registers compared", names[n], expected));
@@ -2127,6 +2250,23 @@ module maloja_pce_tb;
     wait_cycles(4100);
     reg_expect(REG_GNSS, 32'h01020304, "GNSS_X after a good fix");
     reg_expect(REG_GNSS + 3, 32'h0D0E0F10, "GNSS_TIME after a good fix");
+
+    // send bursts of fixes so that the GNSS FIFO pointers wrap at every phase
+    for (int burst = 2; burst <= 7; burst++) begin
+      logic [31:0] words [$];
+      words.delete();
+      for (int i = 0; i < 4 * burst; i++)
+        words.push_back($urandom);
+      wait_next_strobe();
+      wait_cycles(20);
+      gnss_send_fixes(words);
+      wait_next_strobe();
+      wait_cycles(4100);
+      for (int a = 0; a < 4; a++)
+        reg_expect(REG_GNSS + a, words[4 * (burst - 1) + a], $sformatf("GNSS word %0d after %0d fixes", a, burst));
+      reg_expect(REG_GNSS_DROPS, 32'd2, $sformatf("GNSS_DROPS after %0d fixes back to back", burst));
+      say($sformatf("%0d fixes back to back, the last one in use", burst));
+    end
     status_allowed[ST_ADV_RANGE] = 1'b1;
     status_allowed[ST_UL_LATE_A] = 1'b1;
     status_allowed[ST_UL_LATE_B] = 1'b1;
@@ -2448,6 +2588,10 @@ module maloja_pce_tb;
   end
 
   function automatic void finish_run();
+    say($sformatf("bb_ul_tready checked low on %0d bb_clk edges with the uplink logic in reset",
+                  tready_reset_edges));
+    if (tready_reset_edges == 0)
+      fail("bb_ul_tready was never checked during a reset");
     say($sformatf("%0d clk_core cycles, %0d uplink beats, %0d uplink RF cycles, %0d downlink beats", core_edges,
                   ul_beats, rf_valid_cycles, dl_beats));
     if (errors == 0)
