@@ -7,6 +7,7 @@ module config_port
   input  logic                   en_div2,
   input  logic                   test_mode,
   input  logic                   rst_core,
+  input  logic                   rst_port,
   input  logic [31:0]            cfg_data,
   input  logic                   cfg_last,
   input  logic                   cfg_valid,
@@ -102,7 +103,7 @@ module config_port
   logic [31:0] word;
 
   assign accept    = cfg_valid && cfg_ready;
-  assign cfg_ready = ready_q && !rst_core;
+  assign cfg_ready = ready_q && !rst_port;
 
   always_ff @(posedge clk_div2) begin
     if (accept) begin
@@ -379,7 +380,7 @@ module config_port
     end
   end
 
-  assign cfg_rsp_valid = rsp_valid && !rst_core;
+  assign cfg_rsp_valid = rsp_valid && !rst_port;
 
   // payload buffer
   // The buffer is a shift register on its own clock gate. Payload words enter at the top, and before

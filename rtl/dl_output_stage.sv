@@ -5,6 +5,7 @@ module dl_output_stage
 (
   input  logic        clk_div2,
   input  logic        rst_core,
+  input  logic        rst_port,
   input  logic        rst_rf_core,
   input  logic        beat_valid,
   input  logic [1:0]  beat_stream,
@@ -112,6 +113,6 @@ module dl_output_stage
     end
   end
 
-  assign bb_dl_tvalid = out_valid && !rst_core;
+  assign bb_dl_tvalid = out_valid && !rst_port;
 
 endmodule

@@ -7,6 +7,7 @@ module dl_tracker
   input  logic                   en_div2,
   input  logic                   test_mode,
   input  logic                   rst_core,
+  input  logic                   rst_port,
   input  logic                   rst_rf_core,
   input  logic [1:0]             div_phase,
   input  logic                   strobe,
@@ -112,6 +113,7 @@ module dl_tracker
   dl_output_stage u_output (
     .clk_div2     (clk_div2_output),
     .rst_core     (rst_core),
+    .rst_port     (rst_port),
     .rst_rf_core  (rst_rf_core),
     .beat_valid   (beat_valid),
     .beat_stream  (beat_stream),

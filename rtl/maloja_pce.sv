@@ -109,8 +109,6 @@ module maloja_pce (
   );
 
   // configuration
-  logic                    config_ready;
-  logic                    config_rsp_valid;
   config_t                 cfg;
   logic [2*CORR_TAPS-1:0]  sync_taps;
   logic [STATUS_BITS-1:0]  events;
@@ -136,12 +134,13 @@ module maloja_pce (
     .en_div2        (en_div2),
     .test_mode      (test_mode),
     .rst_core       (rst_config),
+    .rst_port       (rst_port),
     .cfg_data       (cfg_data),
     .cfg_last       (cfg_last),
     .cfg_valid      (cfg_valid),
-    .cfg_ready      (config_ready),
+    .cfg_ready      (cfg_ready),
     .cfg_rsp_data   (cfg_rsp_data),
-    .cfg_rsp_valid  (config_rsp_valid),
+    .cfg_rsp_valid  (cfg_rsp_valid),
     .cfg_rsp_ready  (cfg_rsp_ready),
     .cfg            (cfg),
     .sync_taps      (sync_taps),
@@ -284,7 +283,6 @@ module maloja_pce (
   );
 
   // uplink corrector
-  logic       uplink_tready;
   logic [1:0] ev_ul_late;
   logic       ev_adv_range;
   logic       ev_interleave;
@@ -294,13 +292,14 @@ module maloja_pce (
     .en_div2       (en_div2),
     .test_mode     (test_mode),
     .rst_core      (rst_uplink),
+    .rst_port      (rst_port),
     .rst_rf_core   (rst_rf_uplink),
     .div_phase     (div_phase),
     .bb_ul_tdata   (bb_ul_tdata),
     .bb_ul_tdest   (bb_ul_tdest),
     .bb_ul_tuser   (bb_ul_tuser),
     .bb_ul_tvalid  (bb_ul_tvalid),
-    .bb_ul_tready  (uplink_tready),
+    .bb_ul_tready  (bb_ul_tready),
     .ul_word       (ul_word),
     .ul_word_valid (ul_word_valid),
     .ul_word_pop   (ul_word_pop),
@@ -316,13 +315,12 @@ module maloja_pce (
   );
 
   // downlink tracker
-  logic downlink_tvalid;
-
   dl_tracker u_downlink (
     .clk_core      (clk_core),
     .en_div2       (en_div2),
     .test_mode     (test_mode),
     .rst_core      (rst_downlink),
+    .rst_port      (rst_port),
     .rst_rf_core   (rst_rf_downlink),
     .div_phase     (div_phase),
     .strobe        (strobe),
@@ -336,7 +334,7 @@ module maloja_pce (
     .bb_dl_tdata   (bb_dl_tdata),
     .bb_dl_tdest   (bb_dl_tdest),
     .bb_dl_tuser   (bb_dl_tuser),
-    .bb_dl_tvalid  (downlink_tvalid),
+    .bb_dl_tvalid  (bb_dl_tvalid),
     .bb_dl_tready  (bb_dl_tready),
     .resid_t       (resid_t),
     .resid_f       (resid_f),
@@ -344,12 +342,6 @@ module maloja_pce (
     .peak_index    (peak_index),
     .peak_mag      (peak_mag)
   );
-
-  // gate the baseband handshakes with the port reset, which asserts at once
-  assign bb_ul_tready  = uplink_tready && !rst_port;
-  assign bb_dl_tvalid  = downlink_tvalid && !rst_port;
-  assign cfg_ready     = config_ready && !rst_port;
-  assign cfg_rsp_valid = config_rsp_valid && !rst_port;
 
   // status events
   assign events[ST_UL_LATE_A]   = ev_ul_late[0];

@@ -5,6 +5,7 @@ module ul_corrector (
   input  logic                   en_div2,
   input  logic                   test_mode,
   input  logic                   rst_core,
+  input  logic                   rst_port,
   input  logic                   rst_rf_core,
   input  logic [1:0]             div_phase,
 
@@ -69,6 +70,7 @@ module ul_corrector (
   ul_ingress u_ingress (
     .clk_div2      (clk_div2),
     .rst_core      (rst_core),
+    .rst_port      (rst_port),
     .rst_rf_core   (rst_rf_core),
     .div_phase     (div_phase),
     .bb_ul_tdata   (bb_ul_tdata),

@@ -3,6 +3,7 @@
 module ul_ingress (
   input  logic        clk_div2,
   input  logic        rst_core,
+  input  logic        rst_port,
   input  logic        rst_rf_core,
   input  logic [1:0]  div_phase,
 
@@ -76,7 +77,7 @@ module ul_ingress (
     end
   end
 
-  assign bb_ul_tready = ready && !rst_core;
+  assign bb_ul_tready = ready && !rst_port;
 
   // check the stream rotation
   logic [1:0] expected_stream;

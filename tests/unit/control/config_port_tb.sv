@@ -75,6 +75,7 @@ module config_port_tb;
     .en_div2        (en_div2),
     .test_mode      (test_mode),
     .rst_core       (rst_core),
+    .rst_port       (rst_core),
     .cfg_data       (cfg_data),
     .cfg_last       (cfg_last),
     .cfg_valid      (cfg_valid),

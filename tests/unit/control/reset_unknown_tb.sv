@@ -133,6 +133,7 @@ module reset_unknown_tb;
     .en_div2        (en_div2),
     .test_mode      (test_mode),
     .rst_core       (rst_core),
+    .rst_port       (rst_core),
     .cfg_data       (32'h0),
     .cfg_last       (1'b0),
     .cfg_valid      (1'b0),

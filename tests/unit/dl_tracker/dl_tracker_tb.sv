@@ -96,6 +96,7 @@ module dl_tracker_tb;
     .en_div2       (en_div2),
     .test_mode     (test_mode),
     .rst_core      (rst_core),
+    .rst_port      (rst_core),
     .rst_rf_core   (rst_rf_core),
     .div_phase     (div_phase),
     .strobe        (strobe),

@@ -52,6 +52,7 @@ module ul_xprop_tb;
     .en_div2       (en_div2),
     .test_mode     (1'b0),
     .rst_core      (rst_core),
+    .rst_port      (rst_core),
     .rst_rf_core   (rst_rf_core),
     .div_phase     (div_phase),
     .bb_ul_tdata   (bb_ul_tdata),

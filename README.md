@@ -73,4 +73,7 @@ written yet, so it stops after placement.
 - The project's own clock-tree, clock-slew, netlist divider-phase and scan-shift scripts exist under
   `scripts/` and were seen to fail on their bad inputs in `tests/cases/`, but have not run on this design,
   which has no routed database yet.
-- Seven mutants survived the mutant check, which passed its bar; they are listed in `signoff/pending`.
+- The mutant check passes its bars (28 of 30, and 18 of 20 in control logic). The survivors that remain cannot
+  be seen at the ports, for the reasons given in `signoff/pending`.
+- The flow takes about 27 minutes to synthesize with wrapped arithmetic operators and about 35 minutes to place
+  on ten threads, so CI runs for over an hour, above its 20-minute aim and within its 180-minute limit.
