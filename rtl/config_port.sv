@@ -102,8 +102,19 @@ module config_port
   logic        word_last;
   logic [31:0] word;
 
+  // Hold cfg_ready low until this unit has left reset. The port reset can release before the unit's own copy
+  // of the core reset, and ready_q rests at 1.
+  logic awake;
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_core)
+      awake <= 1'b0;
+    else
+      awake <= 1'b1;
+  end
+
   assign accept    = cfg_valid && cfg_ready;
-  assign cfg_ready = ready_q && !rst_port;
+  assign cfg_ready = ready_q && awake && !rst_port;
 
   always_ff @(posedge clk_div2) begin
     if (accept) begin
