@@ -73,9 +73,10 @@ The core reset reaches about 17,000 flops, too many for one tree in one clk_core
 synchronizer therefore feeds one register per unit in ``u_clocks`` (``rst_uplink``, ``rst_downlink`` and so on,
 kept apart in synthesis), and each copy drives only its own unit. Every copy releases on the same edge, so the
 divider, the slot counter and the units stay aligned. The baseband handshakes (``bb_ul_tready``,
-``bb_dl_tvalid``, ``cfg_ready``, ``cfg_rsp_valid``) are gated at the top by a separate synchronizer of ``rst_n``
-on clk_div2, which asserts at once and releases on a clk_div2 edge, so that the gating path starts on the clock
-that times those ports.
+``bb_dl_tvalid``, ``cfg_ready``, ``cfg_rsp_valid``) are gated inside their units by ``rst_port``, a separate
+synchronizer of ``rst_n`` on clk_div2, which asserts at once and releases on a clk_div2 edge, so that the gating
+path starts on the clock that times those ports. Because ``rst_port`` and a unit's reset copy release on
+different edges, each unit also holds its handshake low until it has left reset itself.
 
 The eight FIFOs with the advance bundle, and the GNSS fix FIFO, span two domains. Each side of such a structure
 is reset by its own domain's reset or by the other domain's reset brought over through a ``sync_2ff``. The
