@@ -8,33 +8,33 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
-![Placed layout, run 5](doc/layout_run5.png)
+![Placed layout, run 6](doc/layout_run6.png)
 
-The design is **not signed off**. The flow ends at placement. At placement every register-to-register path
-meets 1105.92 MHz at SS, and four baseband handshake outputs miss their budget by up to 77 ps. See the table
-below and `signoff/pending`.
+The design is **not signed off**. The flow ends at placement, where every clock group meets its period at SS
+(run 6). Clock tree, routing, GDS and the whole sign-off run are still to come. See the table below and
+`signoff/pending`.
 
 ## Targets and results
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup, placed, after timing repair | WNS at most about -45 ps at placement, 0 at sign-off | +4.8 ps | run 5 |
-| clk_div2, clk_div4 setup, placed | as above | +8.2 ps, +7.3 ps | run 5 |
-| bb_clk outputs (720 ps outside of 1.81 ns), placed | 0 ps | -76.7 ps on `bb_dl_tvalid`, four outputs failing, total -0.25 ns | run 5 |
-| clk_rf, clk_gnss setup, placed | 0 ps | +1811 ps, +2513 ps | run 5 |
+| clk_core setup, placed, after timing repair | WNS at most about -45 ps at placement, 0 at sign-off | +3.3 ps | run 6 |
+| clk_div2, clk_div4 setup, placed | as above | +23.9 ps, +25.9 ps | run 6 |
+| bb_clk outputs (720 ps outside of 1.81 ns), placed | 0 ps | +701.3 ps | run 6 |
+| clk_rf, clk_gnss setup, placed | 0 ps | +1865 ps, +2491 ps | run 6 |
 | hold at FF | 0 ps | not run (no clock tree yet) | |
 | setup uncertainty 3% of each period, hold 8 ps | in the SDC | in both modes' SDC, `sdc` check passes | early sign-off of run 4 |
 | I/O budgets (RF 1.83 of 4.07 ns, baseband 0.72 of 1.81 ns, GNSS 3.05 of 6.11 ns) | in the SDC | in the SDC against the mean clock arrival | early sign-off of run 4 |
 | 2:1 and 4:1 paths at their true edge relation, no multicycle path | none | no exception between clk_core, clk_div2 and clk_div4 | `constraints/func.sdc` |
 | skew within each domain and core to divided clocks | 80 ps | not run (no clock tree yet) | |
 | insertion delay, clk_core and divided clocks | 350 ps, 420 ps | not run (no clock tree yet) | |
-| SLVT share of cells | at most 28% | 0.1% (166 of 141,679) | run 5 |
+| SLVT share of cells | at most 28% | 0.1% (99 of 141,883) | run 6 |
 | static IR drop per rail | 3% | not run | |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | sign-off `bench`, `+test=workload` |
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
 | divider phase against the slot strobe | fixed, RTL and netlist | fixed on the RTL; netlist not run | sign-off `bench`, `+test=divider` |
-| starting utilization | 53% | 52.9% at the floorplan, 55.1% placed (die 225.7 x 188.5 um) | run 5 |
-| cells | about 50,000 (ceiling 100,000) | 108,422 at synthesis (run 2), 141,679 placed with scan, buffers and taps (run 5) | runs 2, 5 |
+| starting utilization | 53% | 52.9% at the floorplan, 55.2% placed (die 225.7 x 188.5 um) | run 6 |
+| cells | about 50,000 (ceiling 100,000) | 108,422 at synthesis (run 2), 141,883 placed with scan, buffers and taps (run 6) | runs 2, 6 |
 
 Every figure names the run that made it. The records are in `runs/`, with one table in `runs/runs.rst`.
 
