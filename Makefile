@@ -26,13 +26,18 @@ include flow/flow.mk
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff-early
 
-# Routing, GDS and the whole sign-off follow the placement stage; their scripts are not written yet
-gds: place
-	@echo "gds: the flow ends at placement, routing and GDS stages are not written yet"; exit 1
+# Clock trees, routing, ECO, fill and GDS
+gds: final
 
-# Whole sign-off from a clean build
+include signoff/checks.mk
+
+# Whole sign-off of the routed design, then the project's own checks; both always run,
+# and the target fails if either fails
 signoff: gds
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/maloja_pce
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/maloja_pce || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # What CI runs on every landing: the model, the bench with mutants, the flow through placement,
 # the early sign-off of the placed design and the floorplan check

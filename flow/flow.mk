@@ -1,4 +1,4 @@
-# Maloja-PCE physical flow through placement
+# Maloja-PCE physical flow, from synthesis to the routed database and GDS
 
 FLOW_THREADS ?= 8
 FLOW_BUILD ?= build/flow
@@ -16,19 +16,32 @@ FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),flow/floorplan.tcl flow/pins.tcl f
 PDN_KEY := $(call flow_key,$(FLOORPLAN_KEY),flow/pdn.tcl flow/settings.tcl)
 SCAN_KEY := $(call flow_key,$(PDN_KEY),flow/scan.tcl flow/settings.tcl)
 PLACE_KEY := $(call flow_key,$(SCAN_KEY),flow/place.tcl flow/pins.tcl flow/settings.tcl constraints/func.sdc)
+CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(CTS_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
+ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
-$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb,\
+$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb \
+  cts_gates:6_cts_gates.odb cts:6_cts.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan place check-floorplan
+.PHONY: synth floorplan pdn scan place cts_gates cts grt route eco final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 pdn: $(FLOW_STAMPS)/pdn.$(PDN_KEY)
 scan: $(FLOW_STAMPS)/scan.$(SCAN_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
+cts_gates: $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
+cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
+grt: $(FLOW_STAMPS)/grt.$(GRT_KEY)
+route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
+final: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Synthesis in ORFS, from a clean work area
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
@@ -61,6 +74,29 @@ $(FLOW_STAMPS)/scan.$(SCAN_KEY): | $(FLOW_STAMPS)/pdn.$(PDN_KEY)
 
 $(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/scan.$(SCAN_KEY)
 	$(call flow_stage,place,$(PLACE_KEY))
+
+$(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	$(call flow_stage,cts_gates,$(CTS_GATES_KEY))
+
+$(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
+	$(call flow_stage,cts,$(CTS_KEY))
+
+$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	$(call flow_stage,grt,$(GRT_KEY))
+
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
+	$(call flow_stage,route,$(ROUTE_KEY))
+
+$(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	$(call flow_stage,eco,$(ECO_KEY))
+
+# Fill and the final database in OpenROAD, then the GDS in KLayout
+$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
+	rm -f $(FLOW_BUILD)/final.gds
+	$(call flow_stage,final,$(FINAL_KEY))
+	rm -f $(FLOW_STAMPS)/final.*
+	sh flow/gds.sh $(FLOW_BUILD)
+	touch $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: place

@@ -4,13 +4,13 @@ CHECKS_DIR       ?= build/checks
 CHECKS_THREADS   ?= 4
 PYTHON           ?= python3
 ROUTED_ODB       ?= build/flow/final.odb
-SPEF_SS          ?=
-SPEF_FF          ?=
+SPEF_SS          ?= build/flow/9_eco_extracted.spef
+SPEF_FF          ?= build/flow/9_eco_extracted.spef
 FUNC_SDC         ?= constraints/func.sdc
 MODE_SDCS        ?= constraints/func.sdc constraints/shift.sdc
 VT_DESIGN        ?= $(ROUTED_ODB)
-XPROP_NETLIST    ?=
-DIVIDER_NETLIST  ?=
+XPROP_NETLIST    ?= build/flow/final.v
+DIVIDER_NETLIST  ?= build/flow/final.v
 STITCHED_NETLIST ?= build/flow/final.v
 
 .PHONY: checks check-clock-tree check-clock-slew check-vt-share check-xprop check-divider-phase check-scan-shift

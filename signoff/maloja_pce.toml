@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

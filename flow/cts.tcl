@@ -1,0 +1,225 @@
+# Maloja-PCE clock trees, second part: the register trees of clk_core, clk_rf and clk_gnss,
+# the clock gates hung on the clk_core tree where their registers meet the clk_core mean,
+# the SRAMs on the leaves, then setup and hold repair against the built trees
+
+source [file dirname [info script]]/route_settings.tcl
+set build $::env(FLOW_BUILD)
+
+read_db $build/6_cts_gates.odb
+source $build/6_sram_clocks.tcl
+set block [ord::get_db_block]
+read_corners
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_propagated_clock [all_clocks]
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Below a clock root, every buffer belongs to the tree: the builder's, and those that repair put on the root wire
+proc is_tree_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+# Every net of a tree, from its root through the tree's buffers
+proc tree_nets {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+# The clock pins that a tree ends on (registers, gates, SRAMs)
+proc tree_sinks {net} {
+    set sinks {}
+    foreach net [tree_nets $net] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![is_tree_buffer $inst]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+# Leaf nets: those that end on something other than a tree buffer
+proc tree_leaves {net} {
+    set leaves {}
+    foreach net [tree_nets $net] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$sum / $count}]
+}
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+proc net_location {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [iterm_location $driver]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+}
+# The leaf net whose driver is nearest to a pin
+proc nearest_leaf {root iterm} {
+    set here [iterm_location $iterm]
+    set best $root
+    set best_distance inf
+    foreach leaf [tree_leaves $root] {
+        if {[$leaf getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set d [distance [net_location $leaf] $here]
+        if {$d < $best_distance} {
+            set best $leaf
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# The clock gates, taken off clk_core while its register tree is built
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $inst
+        [$inst findITerm CLK] disconnect
+    }
+}
+set core_net [[$block findBTerm clk_core] getNet]
+set root_nets {}
+foreach port {clk_core clk_rf clk_gnss} {
+    lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $root_nets " "] -sink_clustering_enable -repair_clock_nets \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
+
+# Hang each gate first on the nearest clk_core leaf, to read its delay to its own registers
+set core_leaves [tree_leaves $core_net]
+foreach gate $gates {
+    [$gate findITerm CLK] connect [nearest_leaf $core_net [$gate findITerm CLK]]
+}
+estimate_parasitics -placement
+set core_sinks {}
+foreach pin [tree_sinks $core_net] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend core_sinks $pin
+    }
+}
+set core_mean [mean_arrival $core_sinks]
+puts [format "clk_core registers: %d, mean arrival %.1f ps at the slow corner" [llength $core_sinks] $core_mean]
+set gate_delay {}
+foreach gate $gates {
+    set name [$gate getName]
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    set at_gate [get_property [get_pins $name/CLK] arrival_max_rise]
+    set below [mean_arrival $sinks]
+    if {$below eq ""} {
+        set below $at_gate
+    }
+    dict set gate_delay $name [expr {$below - $at_gate}]
+}
+
+# Then move each gate to the clk_core tree net whose arrival plus the gate's delay comes
+# nearest the clk_core mean; a micrometre of wire counts as 0.1 ps, so that near equals
+# go to the nearest driver
+set taps {}
+foreach net [tree_nets $core_net] {
+    lappend taps [list $net [driver_arrival $net] [net_location $net]]
+}
+foreach gate $gates {
+    set name [$gate getName]
+    set iterm [$gate findITerm CLK]
+    set target [expr {$core_mean - [dict get $gate_delay $name]}]
+    set here [iterm_location $iterm]
+    set best ""
+    set best_cost inf
+    foreach tap $taps {
+        lassign $tap net arrival location
+        set cost [expr {abs($arrival - $target) + 0.1 * [distance $location $here]}]
+        if {$cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    lassign $best net arrival
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "Gate %-55s %6.1f ps to its registers, tap wanted at %6.1f ps, on %s at %6.1f ps" \
+              $name [dict get $gate_delay $name] $target [$net getName] $arrival]
+}
+
+# Hang each SRAM clock pin on the leaf of its own clock nearest to it
+foreach entry $sram_clocks {
+    lassign $entry inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set leaf [nearest_leaf [$block findNet $net_name] $iterm]
+    $iterm connect $leaf
+    puts "$inst_name/$pin on [$leaf getName]"
+}
+
+# Legalize the tree's buffers, and keep the tree before any repair
+detailed_placement
+write_db $build/6_cts_tree.odb
+
+# Port budgets follow the tree: read the constraints again with propagated clocks
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair setup at the slow corner, then hold at both, and legalize
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_timing_report $build/6_cts_timing.rpt
+write_db $build/6_cts.odb

@@ -1,0 +1,65 @@
+# Maloja-PCE clock trees, first part: the trees below the clock gates
+#
+# The tree builder runs once in a session, so the trees below the gates are built here
+# and the register trees of the clock ports in flow/cts.tcl.
+
+source [file dirname [info script]]/route_settings.tcl
+set build $::env(FLOW_BUILD)
+
+read_db $build/5_place.odb
+set block [ord::get_db_block]
+read_corners
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+# Clock wires run on M5 and above, whose resistance is well below the platform's average
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Take the SRAM clock pins off their nets, so that the tree builder does not put the
+# macros on a tree of their own ahead of the registers; they join the register tree after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend sram_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "Took [llength $sram_clocks] SRAM clock pins off the clock nets"
+
+repair_clock_inverters
+set_propagated_clock [all_clocks]
+
+# The clock gates: the divided-clock gates of each unit, the baseband and port gates,
+# and the correlator line gates, all on clk_core
+set gates {}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lappend gates $inst
+    lappend gated_nets [$net getName]
+}
+puts "Clock gates: [llength $gates]"
+
+# First the tree below each gate
+clock_tree_synthesis -clk_nets [join $gated_nets " "] -sink_clustering_enable \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
+
+# Keep the SRAM clock pins' nets for the second part
+set file [open $build/6_sram_clocks.tcl w]
+puts $file "set sram_clocks [list $sram_clocks]"
+close $file
+write_db $build/6_cts_gates.odb

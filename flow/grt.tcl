@@ -1,0 +1,39 @@
+# Maloja-PCE global routing, with repair against the routed estimates
+
+source [file dirname [info script]]/route_settings.tcl
+set build $::env(FLOW_BUILD)
+
+read_db $build/6_cts.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_congestion.rpt -verbose
+
+# Repair slew, capacitance, setup and hold on the global routes, then route the changes
+estimate_parasitics -global_routing
+report_tns
+report_wns
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/7_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/7_grt_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_timing_report $build/7_grt_timing.rpt
+write_guides $build/7_grt.guide
+write_db $build/7_grt.odb

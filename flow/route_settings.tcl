@@ -1,0 +1,61 @@
+# Maloja-PCE settings of the stages after placement
+
+source [file dirname [info script]]/settings.tcl
+
+# Fast-corner views
+set fast_libs {}
+foreach flavor {LVT RVT SLVT} {
+    lappend fast_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavor}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_FF_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavor}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_FF_nldm_211120.lib.gz
+}
+
+# Clock trees
+# The SRAMs have a typical view only, so the same Liberty serves both corners.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set sram_clock_pins {clk wclk rclk}
+set hold_margin 15.0
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Global routing: share of each layer's tracks held back from the router
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+
+# Detailed routing
+set detail_route_iterations 64
+
+# Fill
+set filler_masters {FILLERxp5_ASAP7_75t_R}
+
+# Read both corners: slow for setup, fast for hold
+proc read_corners {} {
+    global platform_dir slow_libs fast_libs sram_libs
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach lib [concat $slow_libs $sram_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $sram_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Write the timing summary of a stage, from the current parasitics
+proc write_timing_report {report} {
+    report_tns > $report
+    report_wns >> $report
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_design_area
+}
