@@ -121,6 +121,26 @@ each reset         the other   reset                                           `
                    side
 =================  ==========  ==============================================  =====================================
 
+Clock trees
+-----------
+
+The trees are built in two steps (``flow/cts_gates.tcl`` and ``flow/cts.tcl``), so that each divided clock
+reaches its registers when clk_core reaches its own:
+
+1. The SRAM clock pins are taken off their nets, and a tree is built below each of the 14 clock gates (the
+   divided-clock gates of each unit, the baseband and port gates, and the four correlator line gates).
+2. The gates are taken off clk_core, and register trees are built from the ``clk_core``, ``clk_rf`` and
+   ``clk_gnss`` ports with BUFx4, BUFx8 and BUFx12 (LVT), clock wires estimated on M5.
+3. Each gate is hung first on the nearest clk_core leaf, which gives its delay from its clock pin to the mean of
+   its registers at SS. It then moves to the net of the clk_core tree whose arrival plus that delay comes nearest
+   the mean arrival at the clk_core registers. The large gates (orbit, configuration, uplink, FIFOs) thus hang
+   one or two levels below the root, the small ones near the leaves.
+4. Each SRAM clock pin joins the leaf net of its own clock whose driver is nearest to it, instead of a separate
+   macro tree that the tree builder would clock ahead of the registers.
+
+The constraints are read again once the trees are built, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired against the trees at SS and FF.
+
 Modes and test
 --------------
 
@@ -128,7 +148,8 @@ There are two modes, ``func`` and ``shift``. In ``shift`` the inputs ``test_mode
 every clock gate passes clk_core, and clk_core, clk_rf and clk_gnss shift at 100 MHz. Eight chains run from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Each chain stays in one shift clock domain (the core group, clk_rf or
 clk_gnss), and no chain ends on the first stage of a synchronizer. The RTL ties ``scan_out`` low, and the flow
-replaces the flops with scan flops and stitches the chains by location after placement.
+replaces the flops with scan flops and stitches the chains by location after placement. Each ``scan_out`` is the
+AND of its chain's last flop and ``scan_en``, so it stays low in functional operation, as in the RTL.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 # Maloja-PCE clock trees, second part: the register trees of clk_core, clk_rf and clk_gnss,
 # the clock gates hung on the clk_core tree where their registers meet the clk_core mean,
-# the SRAMs on the leaves, then setup and hold repair against the built trees
+# and the SRAMs on the leaves. Timing repair against the trees follows in flow/repair.tcl.
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
@@ -8,7 +8,7 @@ set build $::env(FLOW_BUILD)
 read_db $build/6_cts_gates.odb
 source $build/6_sram_clocks.tcl
 set block [ord::get_db_block]
-read_corners
+read_corner slow
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -136,6 +136,8 @@ foreach port {clk_core clk_rf clk_gnss} {
     lappend root_nets [[[$block findBTerm $port] getNet] getName]
 }
 clock_tree_synthesis -clk_nets [join $root_nets " "] -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_cluster_buffer \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
 
 # Hang each gate first on the nearest clk_core leaf, to read its delay to its own registers
@@ -202,24 +204,14 @@ foreach entry $sram_clocks {
     puts "$inst_name/$pin on [$leaf getName]"
 }
 
-# Legalize the tree's buffers, and keep the tree before any repair
+# Legalize the tree's buffers
 detailed_placement
-write_db $build/6_cts_tree.odb
+check_placement -verbose
 
 # Port budgets follow the tree: read the constraints again with propagated clocks
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_clock_skew
-report_clock_latency
-
-# Repair setup at the slow corner, then hold at both, and legalize
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-write_timing_report $build/6_cts_timing.rpt
-write_db $build/6_cts.odb
+write_timing_report $build/6_cts_tree_timing.rpt
+write_db $build/6_cts_tree.odb

@@ -8,7 +8,7 @@ set build $::env(FLOW_BUILD)
 
 read_db $build/5_place.odb
 set block [ord::get_db_block]
-read_corners
+read_corner slow
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 # Clock wires run on M5 and above, whose resistance is well below the platform's average

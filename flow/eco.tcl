@@ -1,93 +1,108 @@
 # Maloja-PCE ECO on the routed database: repair the violations that extraction shows
 #
-# Parasitics come from the routed wires. Where setup and hold are met at both corners the
-# database passes on unchanged; otherwise the repairs are placed with every other cell held,
-# and only the changed nets are routed again.
+# ECO_STEP selects one step, each in a session of its own:
+#   extract  ECO_IN -> ECO_SPEF: parasitics of the routed wires. Extraction drops the router's patches
+#            from the database in memory, so this session writes no database.
+#   repair   ECO_IN + ECO_SPEF -> ECO_OUT at ECO_CORNER: hold at fast, setup at slow. Where the corner's
+#            check is met the database is copied unchanged; otherwise the repairs are placed with every
+#            other cell held, and only the nets whose pins changed are routed again.
+#   report   ECO_IN + ECO_SPEF: timing at ECO_CORNER into ECO_REPORT.
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
+set step $::env(ECO_STEP)
+set in $build/$::env(ECO_IN)
+set spef $build/$::env(ECO_SPEF)
 
-read_db $build/8_route.odb
+read_db $in
 set block [ord::get_db_block]
-read_corners
+
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+
+set corner $::env(ECO_CORNER)
+set kind [dict get {fast hold slow setup} $corner]
+read_corner $corner
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_spef $spef
+# The timer gives seconds
+set slack [expr {1e12 * [sta::worst_slack_cmd [dict get {setup max hold min} $kind]]}]
+puts [format "ECO at %s: worst %s slack %.1f ps" $corner $kind $slack]
 
-proc extract {build} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/9_eco_extracted.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/9_eco_extracted.spef
+if {$step eq "report"} {
+    write_timing_report $build/$::env(ECO_REPORT)
+    exit
+}
+if {$step ne "repair"} {
+    error "ECO_STEP is '$step', not extract, repair or report"
+}
+set out $build/$::env(ECO_OUT)
+if {$slack >= 0} {
+    puts "ECO at $corner: nothing to repair"
+    file copy -force $in $out
+    exit
+}
+
+# Hold every present cell in place
+set present {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend present [$inst getName]
     }
 }
-extract $build
-write_timing_report $build/9_eco_before.rpt
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps before repair" $setup $hold]
-
-if {$setup < 0 || $hold < 0} {
-    # Hold every present cell in place
-    set present {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend present [$inst getName]
+# Pins of each net before the repair
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        set list {}
+        foreach iterm [$net getITerms] {
+            lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
+        dict set pins [$net getName] [lsort $list]
     }
-    # Pins of each net before the repair
-    proc net_pins {block} {
-        set pins {}
-        foreach net [$block getNets] {
-            set list {}
-            foreach iterm [$net getITerms] {
-                lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
-            dict set pins [$net getName] [lsort $list]
-        }
-        return $pins
-    }
-    set before [net_pins $block]
+    return $pins
+}
+set before [net_pins $block]
 
-    remove_fillers
-    global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-    }
+remove_fillers
+global_route -start_incremental
+if {$kind eq "setup"} {
+    repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
+} else {
     repair_timing -hold -hold_margin [expr {$hold_margin / 3.0}] -max_utilization $max_utilization
-    detailed_placement
-    foreach name $present {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setPlacementStatus PLACED
-        }
+}
+detailed_placement
+foreach name $present {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
     }
-
-    # Take the wires off every net whose pins changed, and route those again
-    set after [net_pins $block]
-    set changed 0
-    dict for {name pins} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr changed
-        }
-    }
-    puts "ECO: $changed nets to route again"
-    global_route -end_incremental
-    detailed_route -output_drc $build/9_eco_drc.rpt \
-        -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-        -droute_end_iter $detail_route_iterations -verbose 1
-    extract $build
 }
 
-write_timing_report $build/9_eco_timing.rpt
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
-write_db $build/9_eco.odb
+# Take the wires off every net whose pins changed, and route those again
+set after [net_pins $block]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+puts "ECO at $corner: $changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/[file rootname $::env(ECO_OUT)]_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $detail_route_iterations -verbose 1
+write_db $out

@@ -4,7 +4,6 @@ source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
 read_db $build/9_eco.odb
-read_corners
 
 # Fill every empty site, then connect the new cells' supplies
 filler_placement $filler_masters

@@ -18,18 +18,19 @@ SCAN_KEY := $(call flow_key,$(PDN_KEY),flow/scan.tcl flow/settings.tcl)
 PLACE_KEY := $(call flow_key,$(SCAN_KEY),flow/place.tcl flow/pins.tcl flow/settings.tcl constraints/func.sdc)
 CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-GRT_KEY := $(call flow_key,$(CTS_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
 $(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb \
-  cts_gates:6_cts_gates.odb cts:6_cts.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
+  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan place cts_gates cts grt route eco final check-floorplan
+.PHONY: synth floorplan pdn scan place cts_gates cts cts_repair grt route eco final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -38,6 +39,7 @@ scan: $(FLOW_STAMPS)/scan.$(SCAN_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 cts_gates: $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
+cts_repair: $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 grt: $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
@@ -81,14 +83,43 @@ $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
 $(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 	$(call flow_stage,cts,$(CTS_KEY))
 
-$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+# Setup at SS, hold at FF, then setup again keeping the hold buffers; one corner in each session
+define repair_pass
+	FLOW_BUILD=$(FLOW_BUILD) REPAIR_IN=$(1) REPAIR_OUT=$(2) REPAIR_CORNER=$(3) REPAIR_KIND=$(4) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/repair_$(basename $(2)).log flow/repair.tcl
+endef
+
+$(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	@echo "cts_repair: key $(CTS_REPAIR_KEY)"
+	rm -f $(FLOW_STAMPS)/cts_repair.* $(FLOW_BUILD)/6_cts.odb
+	$(call repair_pass,6_cts_tree.odb,6_cts_setup.odb,slow,setup)
+	$(call repair_pass,6_cts_setup.odb,6_cts_hold.odb,fast,hold)
+	$(call repair_pass,6_cts_hold.odb,6_cts.odb,slow,setup_keep)
+	touch $@
+
+$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 	$(call flow_stage,grt,$(GRT_KEY))
 
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
 	$(call flow_stage,route,$(ROUTE_KEY))
 
+# ECO: extract, hold at FF, extract, setup at SS, extract and report both corners
+define eco_step
+	FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).log flow/eco.tcl
+endef
+
 $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
-	$(call flow_stage,eco,$(ECO_KEY))
+	@echo "eco: key $(ECO_KEY)"
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb
+	$(call eco_step,extract,8_route.odb,8_route.spef)
+	$(call eco_step,repair,8_route.odb,8_route.spef,fast,9_eco_hold.odb)
+	$(call eco_step,extract,9_eco_hold.odb,9_eco_hold.spef)
+	$(call eco_step,repair,9_eco_hold.odb,9_eco_hold.spef,slow,9_eco.odb)
+	$(call eco_step,extract,9_eco.odb,9_eco.spef)
+	$(call eco_step,report,9_eco.odb,9_eco.spef,slow,,9_eco_slow.rpt)
+	$(call eco_step,report,9_eco.odb,9_eco.spef,fast,,9_eco_fast.rpt)
+	touch $@
 
 # Fill and the final database in OpenROAD, then the GDS in KLayout
 $(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)

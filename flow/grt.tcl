@@ -4,7 +4,7 @@ source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
 read_db $build/6_cts.odb
-read_corners
+read_corner slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -17,7 +17,8 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_congestion.rpt -verbose
 
-# Repair slew, capacitance, setup and hold on the global routes, then route the changes
+# Repair slew, capacitance and setup at SS on the global routes, then route the changes.
+# Hold was repaired at FF after the tree, and the ECO stage repairs what routing changes.
 estimate_parasitics -global_routing
 report_tns
 report_wns
@@ -26,8 +27,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_grt_congestion_timing.rpt

@@ -4,7 +4,7 @@ source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
 read_db $build/7_grt.odb
-read_corners
+read_corner slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl

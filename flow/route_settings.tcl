@@ -17,6 +17,11 @@ foreach flavor {LVT RVT SLVT} {
 # The SRAMs have a typical view only, so the same Liberty serves both corners.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+# Register clusters of up to 24 sinks within 40 um, each driven by a BUFx12: five levels below the root
+# for clk_core where clusters of 10 (the builder's choice) gave seven, and 461 buffers instead of 1,355
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_cluster_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_pins {clk wclk rclk}
 set hold_margin 15.0
@@ -31,16 +36,16 @@ set detail_route_iterations 64
 # Fill
 set filler_masters {FILLERxp5_ASAP7_75t_R}
 
-# Read both corners: slow for setup, fast for hold
-proc read_corners {} {
+# Read one corner: slow for setup, fast for hold
+# With both corners in one session, a generated clock takes the slow corner's latency up to its gate at
+# the fast corner too, so that hold at FF compares fast data against a slow clock; every divided-clock
+# register then shows a false hold miss. Each session therefore loads one corner, as sign-off does.
+proc read_corner {corner} {
     global platform_dir slow_libs fast_libs sram_libs
     source $platform_dir/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach lib [concat $slow_libs $sram_libs] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $fast_libs $sram_libs] {
-        read_liberty -corner fast $lib
+    set libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
+    foreach lib [concat $libs $sram_libs] {
+        read_liberty $lib
     }
 }
 

@@ -132,7 +132,7 @@ proc remove_if_unused {inst} {
 
 # Stitch each chain from scan_in to scan_out
 # SDFH has only QN, so the data inverts at every stage of a chain.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set listing [open $build/4_scan_chains.txt w]
 dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -147,7 +147,8 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         puts $listing "$chain [$inst getName]"
     }
 
-    # Replace the tie that held scan_out low by a buffer from the last flop
+    # Replace the tie that held scan_out low by an AND of the last flop and scan_en, so that
+    # scan_out stays low in functional operation, as in the RTL, and shifts only with scan_en
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -156,9 +157,10 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
             remove_if_unused $old
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
     puts [format "Chain %d on %s: %d flops, %s to %s" $chain [lindex $scan_chain_clocks $chain] [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
