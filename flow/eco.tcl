@@ -103,6 +103,5 @@ dict for {name pins} $after {
 puts "ECO at $corner: $changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $build/[file rootname $::env(ECO_OUT)]_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $detail_route_iterations -verbose 1
 write_db $out

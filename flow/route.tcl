@@ -12,7 +12,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_guides $build/7_grt.guide
 
 detailed_route -output_drc $build/8_route_drc.rpt -output_maze $build/8_route_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $detail_route_iterations -verbose 1
 
 write_db $build/8_route.odb

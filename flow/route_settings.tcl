@@ -24,7 +24,9 @@ set cts_cluster_diameter 40
 set cts_cluster_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set sram_clock_pins {clk wclk rclk}
-set hold_margin 15.0
+# Hold margin at FF beyond the SDC's 8 ps uncertainty: 15 ps took 11,185 hold buffers after the tree,
+# most of them on scan connections; 5 ps covers the change from placed to extracted wires
+set hold_margin 5.0
 set hold_buffer BUFx2_ASAP7_75t_L
 
 # Global routing: share of each layer's tracks held back from the router

@@ -7,6 +7,7 @@ read_db $build/3_pdn.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode [[$block findBTerm test_mode] getNet]
 
 # Swap each plain flop for its scan twin under the same name
 # Synchronizer first stages stay plain, so that no chain passes through a metastable flop.
@@ -147,8 +148,9 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
         puts $listing "$chain [$inst getName]"
     }
 
-    # Replace the tie that held scan_out low by an AND of the last flop and scan_en, so that
-    # scan_out stays low in functional operation, as in the RTL, and shifts only with scan_en
+    # Replace the tie that held scan_out low by an AND of the last flop and test_mode, so that
+    # scan_out stays low in functional operation, as in the RTL. test_mode is static, where
+    # scan_en would add a timed path from scan_en to the chains' outputs in functional mode.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -159,7 +161,7 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $chains] {
     }
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
     [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm B] connect $test_mode
     [$gate findITerm Y] connect $port_net
     puts [format "Chain %d on %s: %d flops, %s to %s" $chain [lindex $scan_chain_clocks $chain] [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
