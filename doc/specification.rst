@@ -135,8 +135,9 @@ reaches its registers when clk_core reaches its own:
    its registers at SS. It then moves to the net of the clk_core tree whose arrival plus that delay comes nearest
    the mean arrival at the clk_core registers. The large gates (orbit, configuration, uplink, FIFOs) thus hang
    one or two levels below the root, the small ones near the leaves.
-4. Each SRAM clock pin joins the leaf net of its own clock whose driver is nearest to it, instead of a separate
-   macro tree that the tree builder would clock ahead of the registers.
+4. Each SRAM clock pin gets a buffer of its own beside the macro, driven from the net that drives the nearest
+   leaf buffer of its clock, so that it sits at the leaves' depth, instead of a separate macro tree that the
+   tree builder would clock ahead of the registers.
 
 The constraints are read again once the trees are built, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired against the trees at SS and FF.
@@ -149,7 +150,7 @@ every clock gate passes clk_core, and clk_core, clk_rf and clk_gnss shift at 100
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Each chain stays in one shift clock domain (the core group, clk_rf or
 clk_gnss), and no chain ends on the first stage of a synchronizer. The RTL ties ``scan_out`` low, and the flow
 replaces the flops with scan flops and stitches the chains by location after placement. Each ``scan_out`` is the
-AND of its chain's last flop and ``scan_en``, so it stays low in functional operation, as in the RTL.
+AND of its chain's last flop and ``test_mode``, so it stays low in functional operation, as in the RTL.
 
 Floorplan
 ---------

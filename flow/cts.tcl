@@ -1,6 +1,6 @@
 # Maloja-PCE clock trees, second part: the register trees of clk_core, clk_rf and clk_gnss,
 # the clock gates hung on the clk_core tree where their registers meet the clk_core mean,
-# and the SRAMs on the leaves. Timing repair against the trees follows in flow/repair.tcl.
+# and each SRAM clock pin on a buffer of its own at the leaves' depth. Timing repair against the trees follows in flow/repair.tcl.
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
@@ -195,14 +195,35 @@ foreach gate $gates {
               $name [dict get $gate_delay $name] $target [$net getName] $arrival]
 }
 
-# Hang each SRAM clock pin on the leaf of its own clock nearest to it
+# Give each SRAM clock pin a buffer of its own beside the macro, driven from the net that drives the
+# nearest leaf buffer of its clock: the pin then sits at the leaves' depth without loading a leaf net
+# (hung on a leaf net directly, the long wire to the macro's pin slowed that leaf's edge to 158 ps at SS)
+set sram_buffer_master [[ord::get_db] findMaster $cts_cluster_buffer]
+set units [$block getDbUnitsPerMicron]
 foreach entry $sram_clocks {
     lassign $entry inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
     set leaf [nearest_leaf [$block findNet $net_name] $iterm]
-    $iterm connect $leaf
-    puts "$inst_name/$pin on [$leaf getName]"
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        $iterm connect $leaf
+        puts "$inst_name/$pin on [$leaf getName]"
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set name "clkbuf_sram_[string map {. _ / _} $inst_name]_$pin"
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - 2 * $units}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "$inst_name/$pin on its own buffer $name, beside [$leaf getName]"
 }
+global_connect
 
 # Legalize the tree's buffers
 detailed_placement

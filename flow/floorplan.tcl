@@ -99,7 +99,41 @@ dict for {row_name row} $macro_rows {
     dict set rows $row_name [lsort -dictionary $found]
 }
 
-# Place each row flush with the core edge, R0 with pins west, one pin channel apart
+# Move a macro's y origin by less than one track, so that the centres of its pins on the pin layer lie on
+# that layer's tracks. Off-track SRAM pins left the detailed router without a path to some of them (run 8).
+proc snap_to_pin_tracks {inst y direction} {
+    global block macro_pin_layer
+    set layer [[$block getDataBase] getTech]
+    set layer [$layer findLayer $macro_pin_layer]
+    set grid [$block findTrackGrid $layer]
+    lassign [$grid getGridPatternY 0] origin count step
+    set pin_y ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $macro_pin_layer} {
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    break
+                }
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} {
+        error "[$inst getName] has no signal pin on $macro_pin_layer"
+    }
+    set off [expr {($y + $pin_y - $origin) % $step}]
+    if {$off == 0} {
+        return $y
+    }
+    return [expr {$direction eq "up" ? $y + $step - $off : $y - $off}]
+}
+
+# Place each row flush with the core edge (within one pin track), R0 with pins west, one pin channel apart
 set channel [expr {round($macro_channel * $dbu)}]
 set placed {}
 dict for {row_name names} $rows {
@@ -115,9 +149,9 @@ dict for {row_name names} $rows {
         set inst [$block findInst $name]
         set height [[$inst getMaster] getHeight]
         if {$corner eq "south_east"} {
-            set y [$core yMin]
+            set y [snap_to_pin_tracks $inst [$core yMin] up]
         } else {
-            set y [expr {[$core yMax] - $height}]
+            set y [snap_to_pin_tracks $inst [expr {[$core yMax] - $height}] down]
         }
         $inst setOrient R0
         $inst setLocation $x $y

@@ -19,18 +19,19 @@ PLACE_KEY := $(call flow_key,$(SCAN_KEY),flow/place.tcl flow/pins.tcl flow/setti
 CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+FANOUT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(FANOUT_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
 $(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb \
-  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
+  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb fanout:6_fanout.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan place cts_gates cts cts_repair grt route eco final check-floorplan
+.PHONY: synth floorplan pdn scan place cts_gates cts cts_repair fanout grt route eco final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -40,6 +41,7 @@ place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 cts_gates: $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
 cts_repair: $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
+fanout: $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
 grt: $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
@@ -97,7 +99,10 @@ $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	$(call repair_pass,6_cts_hold.odb,6_cts.odb,slow,setup_keep)
 	touch $@
 
-$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
+$(FLOW_STAMPS)/fanout.$(FANOUT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
+	$(call flow_stage,fanout,$(FANOUT_KEY))
+
+$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
 	$(call flow_stage,grt,$(GRT_KEY))
 
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)

@@ -66,3 +66,9 @@ proc write_timing_report {report} {
     report_worst_slack -min
     report_design_area
 }
+
+# Scan-enable distribution tree: leaf clusters of 32 pins, branches of 8, on BUFx12
+set fanout_port scan_en
+set fanout_leaf 32
+set fanout_branch 8
+set fanout_buffer BUFx12_ASAP7_75t_L

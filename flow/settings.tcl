@@ -33,6 +33,7 @@ set core_margin 1.08
 set site_name asap7sc7p5t
 set pll_keepout {0 0 30 30}
 set macro_channel 8.0
+set macro_pin_layer M4
 set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -163,11 +163,29 @@ def check_pins(block, settings, scale):
     return problems, f"{count} ports against their planned edges"
 
 
+def first_pin_centre_y(master, layer_name):
+    """Centre y of the first signal pin shape on a layer, in database units from the master's origin."""
+    for mterm in master.getMTerms():
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == layer_name:
+                    return (box.yMin() + box.yMax()) // 2
+    return None
+
+
 def check_macros(block, settings, scale):
     core = box_of(block.getCoreArea(), scale)
     channel = settings.number("$macro_channel")
     problems = []
     claimed = set()
+    pin_layer = settings.value("$macro_pin_layer")
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer(pin_layer))
+    if grid is None:
+        return [f"no track grid on {pin_layer}"], "macros not checked"
+    track_origin, _, track_step = grid.getGridPatternY(0)
+    track = track_step / scale
     for row_name in settings.items("[dict keys $macro_rows]"):
         corner = settings.value(f"[dict get $macro_rows {row_name} corner]")
         pattern = settings.value(f"[dict get $macro_rows {row_name} pattern]")
@@ -182,6 +200,11 @@ def check_macros(block, settings, scale):
             claimed.add(inst.getName())
             box = box_of(inst.getBBox(), scale)
             boxes.append(box)
+            pin_y = first_pin_centre_y(inst.getMaster(), pin_layer)
+            if pin_y is None:
+                problems.append(f"{inst.getName()} has no signal pin on {pin_layer}")
+            elif (inst.getBBox().yMin() + pin_y - track_origin) % track_step:
+                problems.append(f"{inst.getName()} has its {pin_layer} pins off the {pin_layer} tracks")
             if inst.getOrient() != "R0":
                 problems.append(f"{inst.getName()} is {inst.getOrient()}, planned R0")
             if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
@@ -193,9 +216,10 @@ def check_macros(block, settings, scale):
             if abs(right[1] - left[1]) > 1e-3:
                 problems.append(f"{inst.getName()} is out of line with its row")
         west, south, east, north = boxes[0][0], min(b[1] for b in boxes), boxes[-1][2], max(b[3] for b in boxes)
-        if corner in ("north_east", "north_centre") and abs(north - core[3]) > 1e-3:
+        # flush within one pin track, since each macro sits with its pins on the tracks
+        if corner in ("north_east", "north_centre") and not 0 <= core[3] - north < track + 1e-3:
             problems.append(f"{row_name} row is not flush with the north core edge")
-        if corner == "south_east" and abs(south - core[1]) > 1e-3:
+        if corner == "south_east" and not 0 <= south - core[1] < track + 1e-3:
             problems.append(f"{row_name} row is not flush with the south core edge")
         if corner in ("north_east", "south_east") and abs(east - core[2]) > 1e-3:
             problems.append(f"{row_name} row is not flush with the east core edge")
