@@ -228,3 +228,25 @@ exchange data. Insertion delay is at most 350 ps for clk_core and 420 ps for the
 ``clk_core`` pin. The plan is about 300 ps to the gates, 30 ps through a gate and 30 ps below it, so a divided
 clock lies about 60 ps behind clk_core at most. SLVT cells are at most 28% of all cells. Static IR drop is at most
 3% per rail at SS, with 1.5 mW for each register file and 2.0 mW for each RAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b89d94e ("Hold cfg_ready low until the configuration unit has left reset"): the
+files under ``rtl/`` and ``maloja_pkg`` as they stand there, with ``CORR_TAPS`` at 16. Runs 7 to 9 place and
+route this RTL and called for no change to it; their changes were to the flow. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is then made as a patch with its own sign-off.
+
+The outline that 53% starting utilization gives from the frozen RTL's scan netlist (runs 7 to 9, the
+floorplan stage's log): standard cells after the scan-flop swap 17,950.6 um2 and macros 3,651.6 um2, over the
+core less the 30 x 30 um PLL keep-out, at 1.2:1 and on the site and row grid:
+
+========================  ===============  ===============  ============
+Outline                   Width (um)       Height (um)      Area (um2)
+========================  ===============  ===============  ============
+die                       225.72           188.46           42,539.2
+core                      223.56           186.30           41,649.2
+core less the keep-out                                      40,749.2
+========================  ===============  ===============  ============
+
+Utilization at the floorplan is 53.0% of the core less the keep-out (52.9% as the floorplan stage counts it).

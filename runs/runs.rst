@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run was made on this machine with the flow in ``flow/`` at the SS corner, 5% OCV and placed parasitics.
-Stages after placement have not been run, so hold, overflow and DRC are blank. Area is the standard-cell area
-without the macros.
+Every run was made on this machine with the flow in ``flow/`` at the SS corner and 5% OCV, with placed
+parasitics up to run 6 and global-route parasitics where the stage says so. Hold is at FF. A blank is a figure
+that the run did not reach. Area is the standard-cell area without the macros.
 
 .. csv-table::
    :header: "Run", "Stage reached", "WNS (ps)", "TNS (ns)", "Hold (ps)", "Overflow", "DRC", "Utilization", "Area (um2)"
@@ -14,6 +14,9 @@ without the macros.
    "4", "placement, timing repair", "-381", "-311", "", "", "", "53%", "16,710"
    "5", "placement, timing repair", "-76.7 (bb_clk outputs); clk_core +4.8", "-0.25", "", "", "", "55.1%", "18,854"
    "6", "placement, timing repair", "+3.3", "0", "", "", "", "55.2%", "18,874"
+   "7", "clock trees; stopped at global routing", "-47.8 (placement)", "-15.4", "", "", "", "54%", ""
+   "8", "global route; detailed routing stopped (DRT-0255)", "-27.7 (scan_en paths)", "-14.8", "+2.3 (after the tree)", "0", "", "56%", "19,520 (with hold buffers)"
 
 Records: ``run1_first_synthesis.rst``, ``run2_first_placement.rst``, ``run3_timing_repair.rst``,
-``run4_pipelined_rtl.rst``, ``run5_wrapped_operators.rst``, ``run6_port_reset.rst``.
+``run4_pipelined_rtl.rst``, ``run5_wrapped_operators.rst``, ``run6_port_reset.rst``, ``run7_clock_trees.rst``,
+``run8_routing.rst``.
