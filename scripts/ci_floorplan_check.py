@@ -310,6 +310,19 @@ def buffered_loads(net):
     return inputs, ports
 
 
+def gated_ports(net):
+    """Output ports reached through an AND2 whose other input comes from test_mode (the scan_out gate)."""
+    ports = []
+    for iterm in buffered_loads(net)[0]:
+        inst = iterm.getInst()
+        if not inst.getMaster().getName().startswith("AND2") or iterm.getMTerm().getName() != "A":
+            continue
+        if source_port(inst.findITerm("B").getNet(), [("BUF", "A")]) != "test_mode":
+            continue
+        ports += buffered_loads(inst.findITerm("Y").getNet())[1]
+    return ports
+
+
 def check_chains(block, settings):
     clocks = settings.items("$scan_chain_clocks")
     first_stage = re.compile(settings.value("$sync_first_stage"))
@@ -339,6 +352,7 @@ def check_chains(block, settings):
                 break
             loads, ports = scan_inputs(net)
             if not loads:
+                ports += gated_ports(net)
                 if f"scan_out[{chain}]" not in ports:
                     problems.append(f"chain {chain} ends at net {net.getName()}, which does not reach scan_out[{chain}]")
                 break
