@@ -1,4 +1,4 @@
-# Maloja-PCE scan-enable distribution
+# Maloja-PCE scan-enable distribution (a stage outside the flow's chain; see flow/flow.mk)
 #
 # scan_en reaches every scan flop's SE pin and the clock gates' test enables, about 18,000 pins, and in
 # functional mode it is timed against clk_core with 40% of the period outside. Repair buffers such a net

@@ -20,7 +20,7 @@ CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.t
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FANOUT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-GRT_KEY := $(call flow_key,$(FANOUT_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
@@ -99,10 +99,12 @@ $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
 	$(call repair_pass,6_cts_hold.odb,6_cts.odb,slow,setup_keep)
 	touch $@
 
+# A balanced scan_en tree, outside the chain: in run 9 its top levels, without repeaters on their long
+# wires, took 175 and 108 ps, and global routing read -175 ps against -78 ps for repair's buffer chain
 $(FLOW_STAMPS)/fanout.$(FANOUT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 	$(call flow_stage,fanout,$(FANOUT_KEY))
 
-$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
+$(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 	$(call flow_stage,grt,$(GRT_KEY))
 
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/6_fanout.odb
+read_db $build/6_cts.odb
 read_corner slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
