@@ -250,8 +250,15 @@ foreach exchange $exchanges {
     set pairs 0
     set worst 0.0
     set endpoints 0
+    set gate_endpoints 0
     foreach path $paths {
         set endpoint [get_full_name [get_property $path endpoint]]
+        # A clock gate's enable is a clock-tree element, not a register that exchanges data: it is
+        # counted apart, and its own setup and hold are the gating checks of the timing sign-off.
+        if {[string match ICG* [get_property [get_cells -of_objects [get_property $path endpoint]] ref_name]]} {
+            incr gate_endpoints
+            continue
+        }
         set capture_pin [get_property $path endpoint_clock_pin]
         if {$capture_pin eq "" || ![info exists arrival([get_full_name $capture_pin])]} {
             fail "no clock arrival at the register of endpoint $endpoint"
@@ -284,6 +291,9 @@ foreach exchange $exchanges {
         fail "no register pair from $launch to $capture"
     }
     lappend lines [format "%-22s %9d %9d %12.1f %12.0f" "$launch to $capture" $endpoints $pairs $worst $skew_limit]
+    if {$gate_endpoints} {
+        lappend lines [format "%-22s %9d clock-gate enables, not registers, not counted" "" $gate_endpoints]
+    }
     if {abs($worst) > $skew_limit} {
         lappend misses [format "%s to %s skew %.1f ps over %.0f ps" $launch $capture $worst $skew_limit]
     }
