@@ -8,34 +8,36 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
-![Placed layout, run 6](doc/layout_run6.png)
+![Routed layout, run 9 (before the ECO stage)](doc/layout_run9.png)
 
 The design is **not signed off**. The RTL is frozen (commit b89d94e; see the specification's section "RTL
-freeze"). The flow now runs from synthesis through clock trees, repair and global routing; detailed routing
-stopped in run 8 on SRAM pins that lay off the routing tracks, which run 9 corrects. No whole sign-off run of a
-routed design has been made yet. See the table below and `signoff/pending`.
+freeze"). Run 9 took it through clock trees, repair, global and detailed routing (0 router violations) to a GDS,
+and the whole sign-off ran on that routed database before its ECO stage (`build/signoff-run9pre`). Setup meets
+in both modes at every corner; hold misses by up to 14 ps at FF on 56 endpoints, which the ECO stage repairs
+(39 nets) but whose routing did not finish in run 9; slew limits are missed on the test-mode and gate-enable
+nets; the `rtl` proof is incomplete. See the table below, `runs/run9_routed.rst` and `signoff/pending`.
 
 ## Targets and results
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup | 0 ps at sign-off | -27.7 ps at global route, every miss a `scan_en` path; +2.5 ps at placement | run 8 |
-| clk_div2, clk_div4 setup | 0 ps | -19.1 ps, -25.8 ps at global route, all `scan_en` paths | run 8 |
-| bb_clk outputs (720 ps outside of 1.81 ns) | 0 ps | +750 ps at global route | run 8 |
-| clk_rf, clk_gnss setup | 0 ps | +1,854 ps, +2,478 ps at global route | run 8 |
-| hold at FF | 0 ps | +2.3 ps after the tree, placed parasitics (4,372 hold buffers); not measured routed | run 8 |
-| setup uncertainty 3% of each period, hold 8 ps | in the SDC | in both modes' SDC, `sdc` check passes | early sign-off of run 4 |
-| I/O budgets (RF 1.83 of 4.07 ns, baseband 0.72 of 1.81 ns, GNSS 3.05 of 6.11 ns) | in the SDC | in the SDC against the mean clock arrival | early sign-off of run 4 |
+| setup, every clock, func and shift | 0 ps at sign-off | +25.2 ps (func SS), +100.6 ps (func TT), +134.8 ps (func FF); shift over +5 ns | run 9, sign-off before ECO |
+| hold at FF | 0 ps | -13.9 ps, 56 endpoints (FF); -7.1 ps, 6 endpoints (SS); worst from `scan_in[0]` | run 9, sign-off before ECO |
+| setup uncertainty 3% of each period, hold 8 ps | in the SDC | in both modes' SDC | `constraints/` |
+| I/O budgets (RF 1.83 of 4.07 ns, baseband 0.72 of 1.81 ns, GNSS 3.05 of 6.11 ns) | in the SDC | in the SDC against the mean clock arrival | `constraints/func.sdc` |
 | 2:1 and 4:1 paths at their true edge relation, no multicycle path | none | no exception between clk_core, clk_div2 and clk_div4 | `constraints/func.sdc` |
-| skew within each domain and core to divided clocks | 80 ps | clk_core 330 to 405 ps, clk_div2 340 to 413 ps, clk_div4 345 to 374 ps at the clock pins (placed parasitics, not the routed database) | run 8 |
-| insertion delay, clk_core and divided clocks | 350 ps, 420 ps | 405 ps and 413 ps (placed parasitics): clk_core over | run 8 |
-| SLVT share of cells | at most 28% | 0.0% (64 of 141,760) at placement | run 8 |
-| static IR drop per rail | 3% | not run | |
+| skew within each domain | 80 ps | SS: clk_core 73.8, clk_div2 87.9, clk_div4 30.7, clk_rf 41.3 ps; FF: all under 55 ps | run 9, routed, `make check-clock-tree` |
+| skew between clk_core and divided clocks at registers that exchange data | 80 ps | 54.9 ps (SS), 40.2 ps (FF) | run 9, routed |
+| insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core 354.2 ps, clk_div2 369.7 ps, clk_div4 333.6 ps; FF: 219.3, 231.7, 206.2 ps | run 9, routed |
+| SLVT share of cells | at most 28% | 0.0% (24 of 141,636) at placement | run 9 |
+| static IR drop per rail | 3% | sign-off `ir` passes | run 9, sign-off before ECO |
+| DRC, LVS | clean | sign-off `drc` and `lvs` pass; router 0 violations | run 9, sign-off before ECO |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | sign-off `bench`, `+test=workload` |
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
-| divider phase against the slot strobe | fixed, RTL and netlist | fixed on the RTL and on run 7's placed netlist | `scripts/divider_phase_check.sh` |
+| divider phase against the slot strobe | fixed, RTL and netlist | fixed on the RTL and on run 9's routed netlist | `scripts/divider_phase_check.sh` |
+| no control output unknown after reset | four-state simulation | passes on run 9's routed netlist (1,398 checks) | `scripts/xprop_check.sh` |
 | starting utilization | 53% | 53.0% at the floorplan (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | runs 7 to 9 |
-| cells | about 50,000 (ceiling 100,000) | 108,422 at synthesis (run 2), 141,760 placed with scan, buffers and taps (run 8) | runs 2, 8 |
+| cells | about 50,000 (ceiling 100,000) | 108,422 at synthesis (run 2), 141,636 placed with scan, buffers and taps (run 9) | runs 2, 9 |
 
 Every figure names the run that made it. The records are in `runs/`, with one table in `runs/runs.rst`.
 
@@ -77,15 +79,19 @@ takes several hours (synthesis about 27 minutes, detailed routing and the sign-o
 
 ## What is not done
 
-- A whole sign-off run of a routed design. Run 8 stopped in detailed routing; run 9 carries the correction.
-- The `scan_en` distribution misses setup in functional mode by up to 28 ps at global route (run 8). Run 9
-  replaces repair's buffer chain with a balanced tree on the clock layers.
-- The clk_core tree's insertion delay is about 405 ps at SS against the 350 ps limit (run 8, placed
-  parasitics): a port stage, a repair buffer on the port wire and six tree stages of about 37 ps.
-- The sign-off `rtl` check failed on run 7's placed netlist: synthesis re-encodes the configuration state
-  machine and maps the configuration buffer from a memory to unnamed flops, so 1,228 RTL registers have no
-  partner and the registers that read them are reported different (see `runs/run8_routing.rst`).
+- The ECO stage on run 9's routed database: hold repair changed 39 nets, and its detailed routing was stopped by
+  the kernel for memory while the sign-off ran beside it. The final database after the ECO, and a sign-off of
+  it, are still to come.
+- Slew: the `test_mode` net (clock-gate test enables and the `scan_out` gates) has no buffer tree, because the
+  flow's timer holds `test_mode` constant and repair leaves it alone (653 ps against 320 ps at SS), and the
+  `scan_out` gates drive their ports without a buffer.
+- Clock trees at SS: clk_core insertion 354.2 ps against 350 ps, and skew within clk_div2 87.9 ps against 80 ps.
+- The sign-off `rtl` check: synthesis re-encodes the configuration state machine and maps the configuration
+  buffer from a memory to unnamed flops, so RTL registers are left without a partner (see
+  `runs/run8_routing.rst`).
+- The project's clock-slew script stops, because the SDC sets no `set_max_transition -clock_path`; sign-off's
+  `clocks` check judges clock-pin slew instead.
 - The mutant check passes its bars (28 of 30, and 18 of 20 in control logic). The survivors that remain cannot
   be seen at the ports, for the reasons given in `signoff/pending`.
-- The flow takes about 27 minutes to synthesize with wrapped arithmetic operators and about 15 minutes to place
-  on twelve threads, so CI runs for about an hour, above its 20-minute aim and within its 180-minute limit.
+- CI synthesizes and places, so it runs for about an hour, above its 20-minute aim and within its 180-minute
+  limit. `make signoff` takes about three hours on this machine.
