@@ -102,3 +102,55 @@ clk_gnss   147    94.0-96.8        2.8 (80)         54.9-57.3            2.4
 Between registers that exchange data, the worst difference was 54.9 ps at SS and 40.2 ps at FF (limit 80 ps).
 Misses at SS: clk_core insertion 354.2 ps against 350 ps, and skew within clk_div2 87.9 ps against 80 ps. Every
 figure at FF meets.
+
+Sign-off of the routed database before the ECO stage
+----------------------------------------------------
+
+``signoff run`` (every check, eight jobs, 57 minutes) on ``build/run9pre/final.odb`` and ``final.gds`` with the
+synthesized netlist of run 9, from a copy of ``signoff/maloja_pce.toml`` that points at those files
+(``build/signoff-run9pre``, ``report.json``). Verdict: SIGNOFF FAIL, 24 checks passed; failed: rtl, slack,
+clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults.
+
+========================  ===========================================================================
+Check                     Result
+========================  ===========================================================================
+lock, design, size        pass
+bench, coverage           pass (lines 99.7%, branches 99.3%)
+mutants                   pass (93.3%, control 90.0%)
+gatesim                   pass, 16 of 16 (synthesized and final netlists)
+equiv, structure          pass
+crossings                 pass (1,631 crossings)
+rtl                       fail: 3 of 235 outputs and 3,907 of 17,047 registers reported different, 1,216
+                          RTL registers without a partner (as on run 7's netlist)
+placement, macros, grid   pass (utilization 55.5%, 141,029 placed cells)
+routing                   pass (0 router violations, 616,968 um, 1,310,463 vias)
+power, ir                 pass (63.7 mW on the workload, drop 0.70% / 4.4 mV)
+drc, lvs                  pass (0 violations beyond the stock markers)
+corners, parasitics       pass
+slack                     fail: setup met in every mode and corner (func SS +25.2 ps, TT +100.6, FF
+                          +134.8; shift over +5.0 ns); hold -13.9 ps at FF (56 endpoints), -9.5 ps at
+                          TT (13), -7.1 ps at SS (6), worst from scan_in[0] to a scan input
+clocks                    fail: clock-pin slew at TT 71.0 ps against 60 ps on 7 of 17,978 pins (one
+                          clk_div2 leaf in u_fifos.u_dl_read); port skew 47.1 ps passes
+electrical                fail: 73 pins over the 320 ps slew limit at SS (the test_mode net: clock-gate
+                          test enables and scan_out gates, 653 ps worst); scan_out ports driven by their
+                          gates with no buffer between
+sdc, constrained,         pass
+exceptions
+record                    error: runs/signoff.csv has no row for this configuration
+========================  ===========================================================================
+
+Project checks on the same database
+-----------------------------------
+
+``make checks`` with ``ROUTED_ODB=build/run9pre/final.odb``, the extracted ``build/run9/8_route.spef`` and
+``build/run9pre/final.v`` (``build/checks-run9pre``):
+
+- clock tree: fail at SS (clk_core insertion 354.2 ps, clk_div2 skew 87.9 ps; figures above); its first
+  attempt stopped on a clock-gate enable endpoint, which the script now counts apart.
+- clock slew: fail, since neither mode's SDC sets ``set_max_transition -clock_path``.
+- SLVT share: pass, 0.26% (371 of 141,029 cells).
+- four-state: pass on the RTL and on the routed netlist, 1,398 checks of 11 control outputs (``scan_out`` now
+  low in functional operation).
+- divider phase: pass on the RTL and the routed netlist (3 core edges from release to the first slot start).
+- scan shift: pass, 8 chains, 17,867 flops, 5,755 edges shifted (31 minutes in Icarus).

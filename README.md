@@ -12,10 +12,12 @@ macros and its core clock at 1105.92 MHz.
 
 The design is **not signed off**. The RTL is frozen (commit b89d94e; see the specification's section "RTL
 freeze"). Run 9 took it through clock trees, repair, global and detailed routing (0 router violations) to a GDS,
-and the whole sign-off ran on that routed database before its ECO stage (`build/signoff-run9pre`). Setup meets
-in both modes at every corner; hold misses by up to 14 ps at FF on 56 endpoints, which the ECO stage repairs
-(39 nets) but whose routing did not finish in run 9; slew limits are missed on the test-mode and gate-enable
-nets; the `rtl` proof is incomplete. See the table below, `runs/run9_routed.rst` and `signoff/pending`.
+and the whole sign-off ran on that routed database before its ECO stage (`build/signoff-run9pre`): SIGNOFF
+FAIL with 24 checks passed (bench, gatesim, equivalence, crossings, routing, DRC, LVS, power, IR drop among
+them) and rtl, slack, clocks, electrical and record failed. Setup meets in both modes at every corner; hold
+misses by up to 14 ps at FF on 56 endpoints, which the ECO stage repairs (39 nets) but whose routing did not
+finish in run 9; slew limits are missed on the test-mode net and on one clock leaf; the `rtl` proof is
+incomplete. See the table below, `runs/run9_routed.rst` and `signoff/pending`.
 
 ## Targets and results
 
@@ -29,8 +31,8 @@ nets; the `rtl` proof is incomplete. See the table below, `runs/run9_routed.rst`
 | skew within each domain | 80 ps | SS: clk_core 73.8, clk_div2 87.9, clk_div4 30.7, clk_rf 41.3 ps; FF: all under 55 ps | run 9, routed, `make check-clock-tree` |
 | skew between clk_core and divided clocks at registers that exchange data | 80 ps | 54.9 ps (SS), 40.2 ps (FF) | run 9, routed |
 | insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core 354.2 ps, clk_div2 369.7 ps, clk_div4 333.6 ps; FF: 219.3, 231.7, 206.2 ps | run 9, routed |
-| SLVT share of cells | at most 28% | 0.0% (24 of 141,636) at placement | run 9 |
-| static IR drop per rail | 3% | sign-off `ir` passes | run 9, sign-off before ECO |
+| SLVT share of cells | at most 28% | 0.26% (371 of 141,029) routed | run 9, `make checks` |
+| static IR drop per rail | 3% | 0.70% (4.4 mV) at 63.7 mW on the workload | run 9, sign-off before ECO |
 | DRC, LVS | clean | sign-off `drc` and `lvs` pass; router 0 violations | run 9, sign-off before ECO |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | sign-off `bench`, `+test=workload` |
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
@@ -94,4 +96,4 @@ takes several hours (synthesis about 27 minutes, detailed routing and the sign-o
 - The mutant check passes its bars (28 of 30, and 18 of 20 in control logic). The survivors that remain cannot
   be seen at the ports, for the reasons given in `signoff/pending`.
 - CI synthesizes and places, so it runs for about an hour, above its 20-minute aim and within its 180-minute
-  limit. `make signoff` takes about three hours on this machine.
+  limit. By the stage times of runs 8 and 9, `make signoff` takes about three and a half hours on this machine.
