@@ -27,7 +27,6 @@ set sram_clock_pins {clk wclk rclk}
 # Hold margin at FF beyond the SDC's 8 ps uncertainty: 15 ps took 11,185 hold buffers after the tree,
 # most of them on scan connections; 5 ps covers the change from placed to extracted wires
 set hold_margin 5.0
-set hold_buffer BUFx2_ASAP7_75t_L
 
 # Global routing: share of each layer's tracks held back from the router
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
@@ -35,8 +34,6 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 # Detailed routing
 set detail_route_iterations 64
 
-# Fill
-set filler_masters {FILLERxp5_ASAP7_75t_R}
 
 # Read one corner: slow for setup, fast for hold
 # With both corners in one session, a generated clock takes the slow corner's latency up to its gate at
