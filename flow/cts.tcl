@@ -5,15 +5,9 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/6_cts_gates.odb
+open_stage $build/6_cts_gates.odb slow
 source $build/6_sram_clocks.tcl
 set block [ord::get_db_block]
-read_corner slow
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_propagated_clock [all_clocks]
 
 proc iterm_location {iterm} {

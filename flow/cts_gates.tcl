@@ -6,15 +6,9 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/5_place.odb
-set block [ord::get_db_block]
-read_corner slow
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
 # Clock wires run on M5 and above, whose resistance is well below the platform's average
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage $build/5_place.odb slow
+set block [ord::get_db_block]
 
 # Take the SRAM clock pins off their nets, so that the tree builder does not put the
 # macros on a tree of their own ahead of the registers; they join the register tree after.

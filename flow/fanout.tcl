@@ -10,15 +10,9 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/6_cts.odb
-set block [ord::get_db_block]
-read_corner slow
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage $build/6_cts.odb slow
+set block [ord::get_db_block]
 estimate_parasitics -placement
 set units [$block getDbUnitsPerMicron]
 

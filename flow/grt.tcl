@@ -3,13 +3,8 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/6_cts.odb
-read_corner slow
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage $build/6_cts.odb slow
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -8,14 +8,8 @@ set build $::env(FLOW_BUILD)
 set corner $::env(REPAIR_CORNER)
 set kind $::env(REPAIR_KIND)
 
-read_db $build/$::env(REPAIR_IN)
-read_corner $corner
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+open_stage $build/$::env(REPAIR_IN) $corner
 estimate_parasitics -placement
 
 switch $kind {

@@ -48,6 +48,20 @@ proc read_corner {corner} {
     }
 }
 
+# Open a stage's database with one corner's views, the constraints (set ::clock_tree_built first where the
+# trees are built), the platform's wire models with clock wires on M5, the cells that repair may not use and
+# the routing layers
+proc open_stage {database corner} {
+    global platform_dir dont_use signal_layers clock_layers clock_wire_layer
+    read_db $database
+    read_corner $corner
+    read_sdc constraints/func.sdc
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_dont_use $dont_use
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
 # Write the timing summary of a stage, from the current parasitics
 proc write_timing_report {report} {
     report_tns > $report
