@@ -3,15 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 
 # Fast-corner views
-set fast_libs {}
-foreach flavor {LVT RVT SLVT} {
-    lappend fast_libs \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavor}_FF_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_FF_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavor}_FF_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_FF_nldm_211120.lib.gz
-}
+set fast_libs [corner_libs FF]
 
 # Clock trees
 # The SRAMs have a typical view only, so the same Liberty serves both corners.

@@ -14,15 +14,21 @@ foreach master $sram_masters {
     lappend sram_lefs $platform_dir/lef/$master.lef
     lappend sram_libs $platform_dir/lib/NLDM/$master.lib
 }
-set slow_libs {}
-foreach flavor {LVT RVT SLVT} {
-    lappend slow_libs \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+# The cell libraries of one process corner (SS or FF), in every threshold voltage
+proc corner_libs {corner} {
+    global platform_dir
+    set libs {}
+    foreach flavor {LVT RVT SLVT} {
+        lappend libs \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
 }
+set slow_libs [corner_libs SS]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan
