@@ -35,22 +35,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cells after scan swap: %.1f um2, macros: %.1f um2" $cell_area $macro_area]
 
-# Size the core at the target utilization, with the PLL keep-out counted outside it
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
+# Take the outline fixed at RTL freeze, and check the netlist's starting utilization on it
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 lassign $pll_keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set keepout_in_core [expr {($keepout_x2 - $core_margin) * ($keepout_y2 - $core_margin)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
-    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.1f%%" $die_width $die_height \
+    $core_width $core_height [expr {100 * $utilization}]]
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+    error [format "starting utilization %.1f%% is outside %.0f%% to %.0f%% on the fixed outline" \
+        [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -58,6 +56,10 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Cut the rows back to the east edge of the PLL keep-out
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
 set keepout_box [list [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
                       [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]]
 foreach row [$block getRows] {

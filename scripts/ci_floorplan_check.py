@@ -57,6 +57,23 @@ def box_of(shape, scale):
     return (shape.xMin() / scale, shape.yMin() / scale, shape.xMax() / scale, shape.yMax() / scale)
 
 
+def check_outline(block, settings, scale):
+    die_width, die_height = (float(value) for value in settings.items("$die_size"))
+    margin = settings.number("$core_margin")
+    die = box_of(block.getDieArea(), scale)
+    core = box_of(block.getCoreArea(), scale)
+    planned_die = (0.0, 0.0, die_width, die_height)
+    planned_core = (margin, margin, die_width - margin, die_height - margin)
+    summary = (f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+               f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+    problems = []
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, planned_die)):
+        problems.append(f"die {die} is not the fixed outline {planned_die}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(core, planned_core)):
+        problems.append(f"core {core} is not the fixed core {planned_core}")
+    return problems, summary
+
+
 def check_utilization(block, settings, scale, keepout):
     core = box_of(block.getCoreArea(), scale)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -72,12 +89,11 @@ def check_utilization(block, settings, scale, keepout):
         elif not master.isFiller():
             cell_area += area
     utilization = (cell_area + macro_area) / (core_area - overlap_x * overlap_y)
-    target = settings.number("$utilization")
-    band = settings.number("$utilization_band")
+    lowest, highest = (float(value) for value in settings.items("$utilization_band"))
     summary = (f"{100 * utilization:.1f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
-               f"over {core_area - overlap_x * overlap_y:.0f} um2), target {100 * target:.0f}% +- {100 * band:.0f}")
-    if abs(utilization - target) > band:
-        return [f"utilization is outside {100 * (target - band):.0f}% to {100 * (target + band):.0f}%"], summary
+               f"over {core_area - overlap_x * overlap_y:.0f} um2), band {100 * lowest:.0f}% to {100 * highest:.0f}%")
+    if not lowest <= utilization <= highest:
+        return [f"utilization is outside {100 * lowest:.0f}% to {100 * highest:.0f}%"], summary
     return [], summary
 
 
@@ -396,6 +412,7 @@ def main():
     keepout = tuple(float(value) for value in settings.items("$pll_keepout"))
 
     checks = [
+        ("outline", lambda: check_outline(block, settings, scale)),
         ("utilization", lambda: check_utilization(block, settings, scale, keepout)),
         ("keep-out", lambda: check_keepout(block, tech, scale, keepout)),
         ("pins", lambda: check_pins(block, settings, scale)),

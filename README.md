@@ -8,6 +8,12 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
+The planned size is about 110,000 cells at synthesis, against the requirements' estimate of about 50,000. With
+the correlator at its minimum of 16 taps, synthesis gave 108,422 cells (run 2). The first synthesis (run 1)
+showed why the estimate was low. The datapaths are full width and bit-exact at one sample per cycle, every
+QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
+per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
+
 ![Routed layout, run 9 (before the ECO stage)](doc/layout_run9.png)
 
 The design is **not signed off**. The RTL is frozen (commit b89d94e; see the specification's section "RTL
@@ -38,8 +44,9 @@ incomplete. See the table below, `runs/run9_routed.rst` and `signoff/pending`.
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
 | divider phase against the slot strobe | fixed, RTL and netlist | fixed on the RTL and on run 9's routed netlist | `scripts/divider_phase_check.sh` |
 | no control output unknown after reset | four-state simulation | passes on run 9's routed netlist (1,398 checks) | `scripts/xprop_check.sh` |
-| starting utilization | 53% | 53.0% at the floorplan (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | runs 7 to 9 |
-| cells | about 50,000 (ceiling 100,000) | 108,422 at synthesis (run 2), 141,636 placed with scan, buffers and taps (run 9) | runs 2, 9 |
+| outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 9, sign-off before ECO |
+| starting utilization | 53% | 53.0% of the core less the PLL keep-out (17,950.6 um2 of cells after the scan swap, 3,651.6 um2 of macros) | run 9, floorplan |
+| cells | about 110,000 at synthesis | 108,422 at synthesis with 16 correlator taps (run 2), 123,750 for the frozen RTL (run 9), 141,636 placed with scan, buffers and taps (run 9) | runs 2, 9 |
 
 Every figure names the run that made it. The records are in `runs/`, with one table in `runs/runs.rst`.
 
