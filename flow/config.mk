@@ -24,7 +24,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # loaded, because the clock gate wrapper instantiates ICGx2_ASAP7_75t_R.
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT
-export SYNTH_ARGS   = -noabc
+export SYNTH_ARGS   = -noabc -nofsm
+# Arrays that are no SRAM become named flops at once (see the hook). State machines keep the RTL's
+# encoding (-nofsm), so that every state register keeps its name and pairs with the RTL.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
 export ADDER_MAP_FILE =
 
 # Map multi-operand sums (Yosys $macc) through Booth and a Han-Carlson final adder. Without this they
