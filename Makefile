@@ -1,8 +1,13 @@
 # Maloja-PCE build
 
 CONFIG  := signoff/maloja_pce.toml
+
+# Stages run one at a time: detailed routing takes most of the machine's memory
+.NOTPARALLEL:
+
 THREADS ?= 8
 PYTHON  ?= python3
+SIGNOFF_FLAGS ?=
 
 .PHONY: all model-test bench unit-tests ci gds signoff early clean
 
@@ -22,29 +27,30 @@ unit-tests:
 
 include flow/flow.mk
 
-# Constraints and taps of the placed design
-early: place
-	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff-early
+# Constraints and taps of the globally placed design
+early: gpl
+	signoff run $(CONFIG) -j $(THREADS) --early $(GPL_ODB) --out build/signoff-early
 
 # Clock trees, routing, ECO, fill and GDS
 gds: final
 
 include signoff/checks.mk
+include scripts/picture.mk
 
 # Whole sign-off of the routed design, then the project's own checks; both always run,
-# and the target fails if either fails
+# and the target fails if either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/maloja_pce || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/maloja_pce || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# What CI runs on every landing: the model, the bench with mutants, the flow through placement,
-# the early sign-off of the placed design and the floorplan check
+# What CI runs on every landing: the model, the bench with mutants, the flow through global placement,
+# the early sign-off of that database and the floorplan check
 ci:
 	$(MAKE) model-test
 	$(MAKE) bench
-	$(MAKE) place FLOW_THREADS=$(THREADS)
+	$(MAKE) gpl FLOW_THREADS=$(THREADS)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	@echo "ci: 5 passed, 0 failed"

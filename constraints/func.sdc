@@ -38,6 +38,11 @@ create_clock -name clk_gnss -period 6109.48 [get_ports clk_gnss]
 set_clock_uncertainty -setup 183.29 [get_clocks clk_gnss]
 set_clock_uncertainty -hold 8 [get_clocks clk_gnss]
 
+# Clock slew
+# Sign-off holds every clock pin to 60 ps at TT. The same limit at every corner binds at SS, where the
+# trees' edges run about a tenth slower (run 9), so that a tree built to it keeps that margin at TT.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Propagated clocks
 # The flow reads this file again once the clock tree is built, with ::clock_tree_built set.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -15,6 +15,11 @@ create_generated_clock -name bb_clk -source [get_ports clk_core] -master_clock c
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock slew
+# Sign-off holds every clock pin to 60 ps at TT. The same limit at every corner binds at SS, where the
+# trees' edges run about a tenth slower (run 9), so that a tree built to it keeps that margin at TT.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Propagated clocks
 # The flow reads this file again once the clock tree is built, with ::clock_tree_built set.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -189,9 +189,10 @@ foreach gate $gates {
               $name [dict get $gate_delay $name] $target [$net getName] $arrival]
 }
 
-# Give each SRAM clock pin a buffer of its own beside the macro, driven from the net that drives the
-# nearest leaf buffer of its clock: the pin then sits at the leaves' depth without loading a leaf net
-# (hung on a leaf net directly, the long wire to the macro's pin slowed that leaf's edge to 158 ps at SS)
+# Give each SRAM clock pin a buffer of its own beside the nearest leaf buffer of its clock, driven from the
+# net that drives that leaf buffer: the pin then sits at the leaves' depth without loading a leaf net (hung on
+# a leaf net directly, the long wire to the macro's pin slowed that leaf's edge to 158 ps at SS). Placed beside
+# the macro instead, the buffer stretched the upper net to the macro, whose edge reached 85 ps at SS (run 9).
 set sram_buffer_master [[ord::get_db] findMaster $cts_cluster_buffer]
 set units [$block getDbUnitsPerMicron]
 foreach entry $sram_clocks {
@@ -207,15 +208,15 @@ foreach entry $sram_clocks {
     set parent [[[$driver getInst] findITerm A] getNet]
     set name "clkbuf_sram_[string map {. _ / _} $inst_name]_$pin"
     set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-    set pin_box [$iterm getBBox]
-    $buffer setLocation [expr {[$pin_box xMin] - 2 * $units}] [$pin_box yMin]
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {$leaf_x + 2 * $units}] $leaf_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "$inst_name/$pin on its own buffer $name, beside [$leaf getName]"
+    puts "$inst_name/$pin on its own buffer $name, beside the driver of [$leaf getName]"
 }
 global_connect
 
@@ -225,7 +226,7 @@ check_placement -verbose
 
 # Port budgets follow the tree: read the constraints again with propagated clocks
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 report_clock_skew
 write_timing_report $build/6_cts_tree_timing.rpt

@@ -28,7 +28,7 @@ set corner $::env(ECO_CORNER)
 set kind [dict get {fast hold slow setup} $corner]
 read_corner $corner
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

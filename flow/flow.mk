@@ -1,21 +1,25 @@
 # Maloja-PCE physical flow, from synthesis to the routed database and GDS
 
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 10
 FLOW_BUILD ?= build/flow
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_ORFS = $(FLOW_BUILD)/orfs
 PLACED_ODB = $(FLOW_BUILD)/5_place.odb
+GPL_ODB = $(FLOW_BUILD)/5_1_gpl.odb
 
 # Key each stage by the content of its inputs and the key of the stage before it
 flow_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | sha256sum))
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_TOOLS := $(shell yosys -V; openroad -version)
-SYNTH_KEY := $(call flow_key,$(FLOW_TOOLS),design.json flow/config.mk constraints/func.sdc $(FLOW_RTL))
+# Synthesis maps without ABC, so the constraints do not change its netlist and are no input of its key
+SYNTH_KEY := $(call flow_key,$(FLOW_TOOLS),design.json flow/config.mk flow/synth_memories.tcl $(FLOW_RTL))
 FLOORPLAN_KEY := $(call flow_key,$(SYNTH_KEY),flow/floorplan.tcl flow/pins.tcl flow/settings.tcl)
 PDN_KEY := $(call flow_key,$(FLOORPLAN_KEY),flow/pdn.tcl flow/settings.tcl)
 SCAN_KEY := $(call flow_key,$(PDN_KEY),flow/scan.tcl flow/settings.tcl)
-PLACE_KEY := $(call flow_key,$(SCAN_KEY),flow/place.tcl flow/pins.tcl flow/settings.tcl constraints/func.sdc)
+GPL_KEY := $(call flow_key,$(SCAN_KEY),flow/gpl.tcl flow/pins.tcl flow/settings.tcl constraints/func.sdc)
+PLACE_KEY := $(call flow_key,$(GPL_KEY),flow/place.tcl flow/settings.tcl constraints/func.sdc)
 CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
@@ -26,17 +30,18 @@ ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/rout
 FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
-$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb place:5_place.odb \
+$(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb gpl:5_1_gpl.odb place:5_place.odb \
   cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb fanout:6_fanout.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan place cts_gates cts cts_repair fanout grt route eco final check-floorplan
+.PHONY: synth floorplan pdn scan gpl place cts_gates cts cts_repair fanout grt route eco final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 pdn: $(FLOW_STAMPS)/pdn.$(PDN_KEY)
 scan: $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+gpl: $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 cts_gates: $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
@@ -76,7 +81,10 @@ $(FLOW_STAMPS)/pdn.$(PDN_KEY): | $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 $(FLOW_STAMPS)/scan.$(SCAN_KEY): | $(FLOW_STAMPS)/pdn.$(PDN_KEY)
 	$(call flow_stage,scan,$(SCAN_KEY))
 
-$(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+$(FLOW_STAMPS)/gpl.$(GPL_KEY): | $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+	$(call flow_stage,gpl,$(GPL_KEY))
+
+$(FLOW_STAMPS)/place.$(PLACE_KEY): | $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 	$(call flow_stage,place,$(PLACE_KEY))
 
 $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
@@ -107,13 +115,22 @@ $(FLOW_STAMPS)/fanout.$(FANOUT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KE
 $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 	$(call flow_stage,grt,$(GRT_KEY))
 
+# Detailed routing holds about 40 GB at 14 threads (run 9) on a 47 GB machine: its thread count is pinned,
+# GNU time records its peak memory, and nothing else may run beside it
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
-	$(call flow_stage,route,$(ROUTE_KEY))
+	@echo "route: key $(ROUTE_KEY)"
+	rm -f $(FLOW_STAMPS)/route.*
+	FLOW_BUILD=$(FLOW_BUILD) /usr/bin/time -v -o $(FLOW_BUILD)/route.time \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/route.log flow/route.tcl
+	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/route.time
+	touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
 # ECO: extract, hold at FF, extract, setup at SS, extract and report both corners
 define eco_step
 	FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6) \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).log flow/eco.tcl
+	    /usr/bin/time -v -o $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).time \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).log flow/eco.tcl
+	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).time
 endef
 
 $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
@@ -136,6 +153,6 @@ $(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	sh flow/gds.sh $(FLOW_BUILD)
 	touch $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
-# Hold the placed design to the floorplan and scan targets
-check-floorplan: place
-	python3 scripts/ci_floorplan_check.py $(PLACED_ODB)
+# Hold the globally placed design to the floorplan and scan targets
+check-floorplan: gpl
+	python3 scripts/ci_floorplan_check.py $(GPL_ODB)

@@ -29,13 +29,105 @@ proc corner_libs {corner} {
     return $libs
 }
 set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Clock wires run on M5, whose resistance is well below the platform's average
+set clock_wire_layer M5
+
+# Read one corner: slow for setup, fast for hold
+# With both corners in one session, a generated clock takes the slow corner's latency up to its gate at
+# the fast corner too, so that hold at FF compares fast data against a slow clock; every divided-clock
+# register then shows a false hold miss. Each session therefore loads one corner, as sign-off does.
+proc read_corner {corner} {
+    global platform_dir slow_libs fast_libs sram_libs
+    source $platform_dir/liberty_suppressions.tcl
+    set libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
+    foreach lib [concat $libs $sram_libs] {
+        read_liberty $lib
+    }
+}
+
+# Open a stage's database with one corner's views, the constraints (set ::clock_tree_built first where the
+# trees are built), the platform's wire models with clock wires on M5, the cells that repair may not use and
+# the routing layers
+proc open_stage {database corner} {
+    global platform_dir dont_use signal_layers clock_layers clock_wire_layer
+    read_db $database
+    read_corner $corner
+    read_flow_constraints
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_dont_use $dont_use
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Write the timing summary of a stage, from the current parasitics
+proc write_timing_report {report} {
+    report_tns > $report
+    report_wns >> $report
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_design_area
+}
+
+# Constraints as the flow reads them
+# The flow leaves test_mode free, so that repair buffers its net and the scan_out ports like every other
+# net and port; sign-off's modes hold it by case analysis. Each port's minimum delay also gives way by
+# port_hold_margin: a port path shares no clock path with its register, so the error of the estimated
+# tree falls on it whole (scan_in[0] read +4.7 ps at FF after repair and -13.9 ps on the routed wires, run 9).
+set port_hold_margin 20.0
+proc read_flow_constraints {} {
+    rename ::set_input_delay ::sdc_set_input_delay
+    rename ::set_output_delay ::sdc_set_output_delay
+    proc ::set_input_delay {args} { uplevel 1 [list ::sdc_set_input_delay {*}[widen_port_hold $args]] }
+    proc ::set_output_delay {args} { uplevel 1 [list ::sdc_set_output_delay {*}[widen_port_hold $args]] }
+    try {
+        read_sdc constraints/func.sdc
+    } finally {
+        rename ::set_input_delay {}
+        rename ::set_output_delay {}
+        rename ::sdc_set_input_delay ::set_input_delay
+        rename ::sdc_set_output_delay ::set_output_delay
+    }
+    unset_case_analysis [get_ports test_mode]
+}
+
+# Lower the delay of a set_input_delay or set_output_delay -min call by port_hold_margin
+proc widen_port_hold {arguments} {
+    set valued {-clock -reference_pin}
+    set flags {-min -max -rise -fall -clock_fall -add_delay -network_latency_included -source_latency_included}
+    set positions {}
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+        set word [lindex $arguments $i]
+        if {$word in $valued} {
+            incr i
+        } elseif {$word ni $flags} {
+            lappend positions $i
+        }
+    }
+    if {[llength $positions] != 2} {
+        error "cannot read the port delay in: $arguments"
+    }
+    if {"-min" ni $arguments || "-max" in $arguments} {
+        return $arguments
+    }
+    set at [lindex $positions 0]
+    return [lreplace $arguments $at $at [expr {[lindex $arguments $at] - $::port_hold_margin}]]
+}
+
 # Floorplan
-set utilization 0.53
-set utilization_band 0.03
-set aspect_ratio 1.2
+# The outline was fixed at RTL freeze, at 53% starting utilization and 1.2:1, and is the chip top's contract.
+set die_size {225.72 188.46}
 set core_margin 1.08
+set utilization_band {0.50 0.56}
 set site_name asap7sc7p5t
 set pll_keepout {0 0 30 30}
 set macro_channel 8.0
