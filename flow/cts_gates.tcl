@@ -49,7 +49,11 @@ foreach inst [$block getInsts] {
 puts "Clock gates: [llength $gates]"
 
 # First the tree below each gate
+# Leaves follow the register trees' clusters: with the builder's own, one clk_div2 leaf of the FIFOs
+# spanned 78 um and reached 71 ps of slew at TT on the routed wires (run 9)
 clock_tree_synthesis -clk_nets [join $gated_nets " "] -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_cluster_buffer \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
 
 # Keep the SRAM clock pins' nets for the second part

@@ -121,9 +121,19 @@ if {[dict size $clock_limit] == 0} {
     fail "$sdc sets no set_max_transition -clock_path"
 }
 
-# Load the corner's SPEF, or extract parasitics from the routed wires
+# Load the corner's SPEF, estimate the wires of an unrouted stage, or extract them from the routed wires
 set spef [setting SLEW_SPEF_$corner]
-if {$spef ne ""} {
+set estimate [setting SLEW_ESTIMATE]
+if {$estimate ne ""} {
+    if {$estimate ni {placement global_routing}} {
+        fail "SLEW_ESTIMATE is '$estimate', not placement or global_routing"
+    }
+    puts "clock_slew_report: estimating parasitics from $estimate, clock wires on [setting SLEW_WIRE_LAYER M5]"
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer [setting SLEW_WIRE_LAYER M5]
+    estimate_parasitics -$estimate
+    set parasitics "estimated from $estimate"
+} elseif {$spef ne ""} {
     if {![file readable $spef]} {
         fail "$spef not found"
     }

@@ -110,9 +110,19 @@ foreach instance [$block getInsts] {
     }
 }
 
-# Load the corner's SPEF, or extract parasitics from the routed wires
+# Load the corner's SPEF, estimate the wires of an unrouted stage, or extract them from the routed wires
 set spef [setting CLOCK_SPEF_$corner]
-if {$spef ne ""} {
+set estimate [setting CLOCK_ESTIMATE]
+if {$estimate ne ""} {
+    if {$estimate ni {placement global_routing}} {
+        fail "CLOCK_ESTIMATE is '$estimate', not placement or global_routing"
+    }
+    puts "clock_tree_report: estimating parasitics from $estimate, clock wires on [setting CLOCK_WIRE_LAYER M5]"
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
+    estimate_parasitics -$estimate
+    set parasitics "estimated from $estimate"
+} elseif {$spef ne ""} {
     if {![file readable $spef]} {
         fail "$spef not found"
     }
