@@ -27,6 +27,7 @@ module maloja_pce_tb;
 
   localparam int SLOT_SHORT = 4608;
   localparam int DL_LATENCY = 16;
+  localparam int PROP_CYCLES = 695;
   localparam int UL_START_WORDS = 40;
   localparam int UL_FILL_WORDS = 80;
   localparam int THROTTLE_FLOOR = 60;
@@ -182,6 +183,7 @@ module maloja_pce_tb;
   // Slot strobes
 
   realtime      strobe_time [$];
+  longint       strobe_edges [$];
   logic [383:0] strobe_words [$];
   bit           strobe_manual [$];
   longint       strobe_period [$];
@@ -201,6 +203,7 @@ module maloja_pce_tb;
     index = strobe_time.size();
     strobe_count = index + 1;
     strobe_time.push_back($realtime - 2.0 * core_period);
+    strobe_edges.push_back(bb_edges - 1);
     for (int w = 0; w < 4; w++)
       words[96 * w +: 96] = manual_word(w);
     strobe_words.push_back(words);
@@ -509,6 +512,29 @@ module maloja_pce_tb;
     l1_rotation = 0;
     l1_slot_length = first_length;
     l1_slots++;
+  endfunction
+
+  // Probe beats
+  // A probe beat is offered for one bb_clk edge while L1 is off, and it must be taken there. It
+  // bypasses the uplink model, whose queues take each slot's words at the strobe.
+  longint probe_edges [$];
+  bit     probe_offered = 0;
+  int     probe_stream = 0;
+
+  function automatic void probe_offer();
+    void'(probe_edges.pop_front());
+    bb_ul_tdata <= {l1_make_sample(), l1_make_sample()};
+    bb_ul_tdest <= 2'(probe_stream);
+    bb_ul_tuser <= 1'b1;
+    bb_ul_tvalid <= 1'b1;
+    probe_offered = 1;
+    probe_stream = (probe_stream + 1) % 4;
+  endfunction
+
+  // schedule one rotation of tuser beats, stream 0 at the given edge
+  function automatic void probe_rotation(longint first);
+    for (int s = 0; s < 4; s++)
+      probe_edges.push_back(first + s);
   endfunction
 
   // RF uplink checker
@@ -1120,10 +1146,14 @@ module maloja_pce_tb;
       ul_note_throttle();
 
     // take an uplink beat and offer the next
+    if (probe_offered && !(bb_ul_tvalid && bb_ul_tready))
+      fail($sformatf("probe beat of stream %0d was not taken at its bb_clk edge", bb_ul_tdest));
     if (started && bb_ul_tvalid && bb_ul_tready) begin
-      ul_accept_beat(int'(bb_ul_tdest), bb_ul_tdata, bb_ul_tuser);
+      if (!probe_offered)
+        ul_accept_beat(int'(bb_ul_tdest), bb_ul_tdata, bb_ul_tuser);
       l1_offered = 0;
     end
+    probe_offered = 0;
     if (l1_restart && !bb_ul_tready) begin
       l1_restart = 0;
       l1_begin(512);
@@ -1137,6 +1167,8 @@ module maloja_pce_tb;
     end else if (!l1_offered) begin
       if (l1_on && (!l1_paced || bb_edges - l1_origin >= l1_due(l1_beat)))
         l1_offer();
+      else if (!l1_on && probe_edges.size() > 0 && probe_edges[0] == bb_edges + 1)
+        probe_offer();
       else
         bb_ul_tvalid <= 1'b0;
     end
@@ -1225,6 +1257,7 @@ module maloja_pce_tb;
   function automatic void core_reset_models();
     shadow.delete();
     strobe_time.delete();
+    strobe_edges.delete();
     strobe_words.delete();
     strobe_manual.delete();
     strobe_period.delete();
@@ -2154,6 +2187,46 @@ module maloja_pce_tb;
     say($sformatf("orbit case %s: rates and advances checked against the next slot", name));
   endtask
 
+  // Time the computation at the uplink port. It takes PROP_CYCLES clk_div4 cycles from the strobe, so
+  // with carrier A's queue emptied, a tuser beat of stream 0 taken one bb_clk cycle before then finds no
+  // word and sets UL_LATE_A. One taken a bb_clk cycle after it finds the new word, because the words
+  // cross to clk_core as a toggle on the next clk_core edge. Stream 2 follows two edges later.
+  task automatic orbit_check_timing();
+    int          offsets [2];
+    longint      strobe_edge;
+    longint      probe_edge;
+    logic [31:0] value;
+    bit          late_a;
+    offsets = '{-1, 1};
+    foreach (offsets[n]) begin
+      wait_next_strobe();
+      strobe_edge = strobe_edges[strobe_edges.size() - 1];
+      probe_edge = strobe_edge + 2 * PROP_CYCLES + offsets[n];
+
+      // empty both carrier queues, which hold at most two words
+      probe_rotation(strobe_edge + 40);
+      probe_rotation(strobe_edge + 44);
+      while (bb_edges < strobe_edge + 50)
+        @(posedge bb_clk);
+      clear_status();
+
+      // take one rotation around the end of the computation
+      if (bb_edges > probe_edge - 4)
+        fail("propagator timing: STATUS was cleared too late for the probe beat");
+      probe_rotation(probe_edge);
+      while (bb_edges < probe_edge + 8)
+        @(posedge bb_clk);
+      reg_read(REG_STATUS, value);
+      late_a = offsets[n] < 0;
+      if (value[ST_UL_LATE_A] != late_a || value[ST_UL_LATE_B])
+        fail($sformatf("propagator timing: beats %0d bb_clk cycles off the end gave UL_LATE_A %0d and B %0d",
+                       offsets[n], value[ST_UL_LATE_A], value[ST_UL_LATE_B]));
+      say($sformatf("propagator timing: tuser beats %0d bb_clk cycles from the end of the computation, UL_LATE_A %0d",
+                    offsets[n], value[ST_UL_LATE_A]));
+    end
+    clear_status();
+  endtask
+
   // orbit: vector cases from the model
   task automatic run_orbit();
     string       names [$];
@@ -2228,6 +2301,7 @@ module maloja_pce_tb;
     end
     if (cases == 0)
       fail("no orbit vector case was run");
+    orbit_check_timing();
 
     // read back the ephemeris set that was written twice
     if (cases == names.size()) begin
