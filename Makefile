@@ -26,12 +26,13 @@ unit-tests:
 	for unit in control sample_fifos orbit ul_corrector dl_tracker; do sh tests/unit/$$unit/run.sh || exit 1; done
 
 include flow/flow.mk
+include flow/views.mk
 
 # Constraints and taps of the globally placed design
 early: gpl
 	signoff run $(CONFIG) -j $(THREADS) --early $(GPL_ODB) --out build/signoff-early
 
-# Clock trees, routing, ECO, fill and GDS
+# Clock trees, routing, ECO, fill and GDS; the hand-off views with make views
 gds: final
 
 include signoff/checks.mk
@@ -39,7 +40,7 @@ include scripts/picture.mk
 
 # Whole sign-off of the routed design, then the project's own checks; both always run,
 # and the target fails if either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/maloja_pce || status=1; \
 	$(MAKE) checks || status=1; \
