@@ -124,15 +124,19 @@ foreach inst [$block getInsts] {
         [$inst findITerm CLK] disconnect
     }
 }
-set core_net [[$block findBTerm clk_core] getNet]
 set root_nets {}
 foreach port {clk_core clk_rf clk_gnss} {
     lappend root_nets [[[$block findBTerm $port] getNet] getName]
 }
+set core_net [[$block findBTerm clk_core] getNet]
 clock_tree_synthesis -clk_nets [join $root_nets " "] -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -sink_clustering_buffer $cts_cluster_buffer \
+    -sink_clustering_buffer $cts_cluster_buffer -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
+
+# Split the wide branches of the clk_rf and clk_gnss trees
+# clk_core's deeper tree keeps its branches narrow, and a level more there would cost insertion delay.
+split_wide_branches {clk_rf clk_gnss} $cts_branch_span $cts_cluster_buffer
 
 # Hang each gate first on the nearest clk_core leaf, to read its delay to its own registers
 set core_leaves [tree_leaves $core_net]
@@ -189,12 +193,12 @@ foreach gate $gates {
               $name [dict get $gate_delay $name] $target [$net getName] $arrival]
 }
 
-# Give each SRAM clock pin a buffer of its own beside the nearest leaf buffer of its clock, driven from the
-# net that drives that leaf buffer: the pin then sits at the leaves' depth without loading a leaf net (hung on
-# a leaf net directly, the long wire to the macro's pin slowed that leaf's edge to 158 ps at SS). Placed beside
-# the macro instead, the buffer stretched the upper net to the macro, whose edge reached 85 ps at SS (run 9).
+# Give each SRAM clock pin a buffer of its own, driven from the net that drives the nearest leaf buffer of its
+# clock: the pin then sits at the leaves' depth without loading a leaf net (hung on a leaf net directly, the
+# long wire to the macro's pin slowed that leaf's edge to 158 ps at SS). The buffer goes midway between that
+# leaf buffer and the pin: beside the macro it stretched the upper net, whose edge reached 85 ps at SS (run 9),
+# and beside the leaf buffer the macro's pin reached 95 ps at SS on estimated wires.
 set sram_buffer_master [[ord::get_db] findMaster $cts_cluster_buffer]
-set units [$block getDbUnitsPerMicron]
 foreach entry $sram_clocks {
     lassign $entry inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -209,14 +213,15 @@ foreach entry $sram_clocks {
     set name "clkbuf_sram_[string map {. _ / _} $inst_name]_$pin"
     set buffer [odb::dbInst_create $block $sram_buffer_master $name]
     lassign [[$driver getInst] getLocation] leaf_x leaf_y
-    $buffer setLocation [expr {$leaf_x + 2 * $units}] $leaf_y
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [expr {($leaf_x + [$pin_box xMin]) / 2}] [expr {($leaf_y + [$pin_box yMin]) / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "$inst_name/$pin on its own buffer $name, beside the driver of [$leaf getName]"
+    puts "$inst_name/$pin on its own buffer $name, towards the driver of [$leaf getName]"
 }
 global_connect
 

@@ -53,8 +53,15 @@ puts "Clock gates: [llength $gates]"
 # spanned 78 um and reached 71 ps of slew at TT on the routed wires (run 9)
 clock_tree_synthesis -clk_nets [join $gated_nets " "] -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -sink_clustering_buffer $cts_cluster_buffer \
+    -sink_clustering_buffer $cts_cluster_buffer -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -dont_use_dummy_load
+
+# Split the wide branches of the gated trees
+set added [split_wide_branches $gated_nets $cts_branch_span $cts_cluster_buffer]
+puts "Branch buffers added: $added"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # Keep the SRAM clock pins' nets for the second part
 set file [open $build/6_sram_clocks.tcl w]

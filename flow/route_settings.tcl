@@ -4,13 +4,19 @@ source [file dirname [info script]]/settings.tcl
 
 # Clock trees
 # The SRAMs have a typical view only, so the same Liberty serves both corners.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
+# BUFx16f on the trunks took the latest clk_core register from 395 to 368 ps at SS on estimated wires
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
 # Register clusters of up to 24 sinks within 40 um, each driven by a BUFx12: five levels below the root
 # for clk_core where clusters of 10 (the builder's choice) gave seven, and 461 buffers instead of 1,355
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_cluster_buffer BUFx12_ASAP7_75t_L
+# Repeaters on the trees' upper branches at most 40 um apart: unbroken, the branches that fan out to
+# distant leaf buffers reached 95 ps of slew at SS (run 9 routed)
+set cts_buffer_distance 40
+# Widest spread of leaf buffers on one branch of a gated tree before the branches get another level
+set cts_branch_span 80
 set sram_clock_pins {clk wclk rclk}
 # Hold margin at FF beyond the SDC's 8 ps uncertainty: 15 ps took 11,185 hold buffers after the tree,
 # most of them on scan connections; 5 ps covers the change from placed to extracted wires
@@ -27,3 +33,98 @@ set fanout_port scan_en
 set fanout_leaf 32
 set fanout_branch 8
 set fanout_buffer BUFx12_ASAP7_75t_L
+
+proc tree_buffer_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc span_um {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+# Halve a group of loads across its longer side until each part holds at most four
+proc bisect {iterms} {
+    if {[llength $iterms] <= 4} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set index [expr {[span_axis $points 1] >= [span_axis $points 2] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]]
+}
+proc span_axis {points index} {
+    set values [lmap point $points { lindex $point $index }]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+# Split the branches above the leaves of each tree that spreads its leaf buffers wide
+# The builder stops branching at 15 leaf buffers, so on a gate whose registers lie far apart one net fed
+# 15 leaf buffers over 190 um, and their inputs reached 120 ps at SS (u_fifos.clk_div2). Where any branch
+# above the leaves of a tree is that wide, every such branch of the tree gets one more level, a buffer for
+# each group of up to four leaf buffers, so that the tree stays balanced. Returns the buffers added.
+proc split_wide_branches {names span master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set added 0
+    foreach name $names {
+        set branches {}
+        set queue [list [$block findNet $name]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            set loads [tree_buffer_loads $net]
+            set above_leaves [expr {[llength $loads] > 0}]
+            foreach iterm $loads {
+                set below [[[$iterm getInst] findITerm Y] getNet]
+                if {$below ne "NULL" && [llength [tree_buffer_loads $below]]} {
+                    set above_leaves 0
+                    lappend queue $below
+                }
+            }
+            if {$above_leaves} {
+                lappend branches $net
+            }
+        }
+        set widest 0.0
+        foreach net $branches {
+            set widest [expr {max($widest, [span_um [tree_buffer_loads $net]])}]
+        }
+        if {$widest <= $span} {
+            continue
+        }
+        foreach net $branches {
+            foreach group [bisect [tree_buffer_loads $net]] {
+                set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
+                set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
+                set buffer [odb::dbInst_create $block $master "clkbuf_branch_[incr added]_[$net getName]"]
+                $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+                    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+                $buffer setPlacementStatus PLACED
+                set branch [odb::dbNet_create $block "clknet_branch_${added}_[$net getName]"]
+                $branch setSigType CLOCK
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $branch
+            }
+        }
+        puts [format "Tree %s: widest branch %.0f um, %d branches split" $name $widest [llength $branches]]
+    }
+    return $added
+}

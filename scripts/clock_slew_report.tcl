@@ -282,8 +282,9 @@ foreach root [lsort [dict keys $root_limit]] {
     }
     lappend lines [format "%-12s %-10s %12d %12d" $root "[dict get $root_limit $root] ps" $count $root_over]
 }
+# List every pin over the limit, up to 60, or else the ten highest
 lappend lines "Highest slews (ps):"
-foreach result [lrange $results 0 9] {
+foreach result [lrange $results 0 [expr {max(9, min($over, 60) - 1)}]] {
     lassign $result slew limit name
     lappend lines [format "  %8.1f  limit %6.1f  %s" $slew $limit $name]
 }
