@@ -38,12 +38,18 @@ gds: final
 include signoff/checks.mk
 include scripts/picture.mk
 
-# Whole sign-off of the routed design, then the project's own checks; both always run,
-# and the target fails if either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: gds views
+# Whole sign-off of the routed design, with the project's own checks and the hand-off views beside it
+# (none of them routes); all three always run, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: gds
 	status=0; \
+	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) views > build/views.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/maloja_pce || status=1; \
-	$(MAKE) checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks.log; \
+	wait $$views || status=1; \
+	tail -n 20 build/views.log; \
 	exit $$status
 
 # What CI runs on every landing: the model, the bench with mutants, the flow through global placement,
