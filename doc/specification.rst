@@ -148,19 +148,40 @@ The trees are built in two steps (``flow/cts_gates.tcl`` and ``flow/cts.tcl``), 
 reaches its registers when clk_core reaches its own:
 
 1. The SRAM clock pins are taken off their nets, and a tree is built below each of the 14 clock gates (the
-   divided-clock gates of each unit, the baseband and port gates, and the four correlator line gates).
+   divided-clock gates of each unit, the baseband and port gates, and the four correlator line gates), with
+   the same leaf clusters as the register trees.
 2. The gates are taken off clk_core, and register trees are built from the ``clk_core``, ``clk_rf`` and
-   ``clk_gnss`` ports with BUFx4, BUFx8 and BUFx12 (LVT), clock wires estimated on M5.
-3. Each gate is hung first on the nearest clk_core leaf, which gives its delay from its clock pin to the mean of
+   ``clk_gnss`` ports with BUFx4, BUFx8, BUFx12 and BUFx16f (LVT), BUFx16f at the roots, clock wires estimated
+   on M5. Leaf clusters hold up to 24 registers within 40 um, and the upper branches get a repeater at least
+   every 40 um.
+3. Where a branch just above the leaves spreads its leaf buffers over more than 80 um, every such branch of
+   that tree gets one more level, a BUFx12 for each group of up to four leaf buffers. The builder stops
+   branching at 15 leaf buffers, so without this one branch of the FIFO clk_div2 tree fed 15 leaf buffers
+   over 190 um. clk_core is left as built, because its deeper tree keeps its branches narrow and a level more
+   would cost insertion delay.
+4. Each gate is hung first on the nearest clk_core leaf, which gives its delay from its clock pin to the mean of
    its registers at SS. It then moves to the net of the clk_core tree whose arrival plus that delay comes nearest
    the mean arrival at the clk_core registers. The large gates (orbit, configuration, uplink, FIFOs) thus hang
    one or two levels below the root, the small ones near the leaves.
-4. Each SRAM clock pin gets a buffer of its own beside the macro, driven from the net that drives the nearest
-   leaf buffer of its clock, so that it sits at the leaves' depth, instead of a separate macro tree that the
-   tree builder would clock ahead of the registers.
+5. Each SRAM clock pin gets a buffer of its own midway between the pin and the nearest leaf buffer of its clock,
+   driven from the net that drives that leaf buffer, so that it sits at the leaves' depth, instead of a separate
+   macro tree that the tree builder would clock ahead of the registers.
 
 The constraints are read again once the trees are built, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired against the trees at SS and FF.
+
+Clock slew is held to 60 ps on every pin of every tree, in both modes (``set_max_transition -clock_path``).
+Sign-off's bar is 60 ps at the clock pins at TT. The constraint applies at every corner, so it binds at SS,
+where the edges of run 9's routed trees were 6 to 11% slower than at TT (95.0 against 85.8 ps at the worst
+pin). A tree that meets 60 ps at SS therefore keeps that margin at TT, and the sign-off's electrical check
+holds every tree pin, not only the registers' clock pins, to it.
+
+The flow reads the constraints with two changes that sign-off does not make (``read_flow_constraints``):
+``test_mode`` is left free, so that repair sees its net and ``buffer_ports`` buffers the ``scan_out`` ports,
+and every minimum port delay is lowered by 20 ps. A port path shares no clock path with its register, so the
+error of the estimated tree falls on it whole. In run 9, every hold path had at least +4.7 ps at FF after
+repair on estimated wires, and on the routed wires the paths from ``scan_in[0]`` and ``rf_dl_data`` read
+-13.9 ps.
 
 Modes and test
 --------------

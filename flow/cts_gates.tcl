@@ -59,6 +59,8 @@ clock_tree_synthesis -clk_nets [join $gated_nets " "] -sink_clustering_enable \
 # Split the wide branches of the gated trees
 set added [split_wide_branches $gated_nets $cts_branch_span $cts_cluster_buffer]
 puts "Branch buffers added: $added"
+set added [split_wide_leaves $gated_nets $cts_leaf_span $cts_leaf_group $cts_cluster_buffer]
+puts "Leaf buffers added: $added"
 global_connect
 detailed_placement
 check_placement -verbose

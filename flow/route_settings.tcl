@@ -17,6 +17,9 @@ set cts_cluster_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_distance 40
 # Widest spread of leaf buffers on one branch of a gated tree before the branches get another level
 set cts_branch_span 80
+# Widest spread of registers on one leaf of a gated tree before its leaves get another level, in groups of 12
+set cts_leaf_span 80
+set cts_leaf_group 12
 set sram_clock_pins {clk wclk rclk}
 # Hold margin at FF beyond the SDC's 8 ps uncertainty: 15 ps took 11,185 hold buffers after the tree,
 # most of them on scan connections; 5 ps covers the change from placed to extracted wires
@@ -54,9 +57,9 @@ proc span_um {iterms} {
     return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
 }
-# Halve a group of loads across its longer side until each part holds at most four
-proc bisect {iterms} {
-    if {[llength $iterms] <= 4} {
+# Halve a group of loads across its longer side until each part holds at most size
+proc bisect {iterms {size 4}} {
+    if {[llength $iterms] <= $size} {
         return [list $iterms]
     }
     set points {}
@@ -66,12 +69,31 @@ proc bisect {iterms} {
     set index [expr {[span_axis $points 1] >= [span_axis $points 2] ? 1 : 2}]
     set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 proc span_axis {points index} {
     set values [lmap point $points { lindex $point $index }]
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
+# Drive a group of a net's loads from a new buffer in the middle of the group, on a net of its own
+proc drive_group {net group master name} {
+    set block [ord::get_db_block]
+    set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
+    set buffer [odb::dbInst_create $block $master ${name}_[$net getName]]
+    $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block [string map {clkbuf clknet} $name]_[$net getName]]
+    $branch setSigType CLOCK
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+}
+
 # Split the branches above the leaves of each tree that spreads its leaf buffers wide
 # The builder stops branching at 15 leaf buffers, so on a gate whose registers lie far apart one net fed
 # 15 leaf buffers over 190 um, and their inputs reached 120 ps at SS (u_fifos.clk_div2). Where any branch
@@ -108,23 +130,60 @@ proc split_wide_branches {names span master_name} {
         }
         foreach net $branches {
             foreach group [bisect [tree_buffer_loads $net]] {
-                set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
-                set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
-                set buffer [odb::dbInst_create $block $master "clkbuf_branch_[incr added]_[$net getName]"]
-                $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-                    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-                $buffer setPlacementStatus PLACED
-                set branch [odb::dbNet_create $block "clknet_branch_${added}_[$net getName]"]
-                $branch setSigType CLOCK
-                foreach iterm $group {
-                    $iterm disconnect
-                    $iterm connect $branch
-                }
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm Y] connect $branch
+                drive_group $net $group $master clkbuf_branch_[incr added]
             }
         }
         puts [format "Tree %s: widest branch %.0f um, %d branches split" $name $widest [llength $branches]]
+    }
+    return $added
+}
+
+# Split the leaves of each tree that spreads its registers wide
+# The builder made no leaf clusters for the uplink's clk_div2 registers, so its last branches drove up to
+# 20 registers each over 150 um of wire, at up to 86 ps of slew at SS on estimated wires. Where any leaf of
+# a tree is that wide, every leaf of the tree gets one more level, a buffer for each group of up to size
+# registers. Returns the buffers added.
+proc split_wide_leaves {names span size master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set added 0
+    foreach name $names {
+        set leaves {}
+        set queue [list [$block findNet $name]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set below [[[$iterm getInst] findITerm Y] getNet]
+                    if {$below ne "NULL"} {
+                        lappend queue $below
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+            if {[llength $sinks] > 1} {
+                lappend leaves [list $net $sinks]
+            }
+        }
+        set widest 0.0
+        foreach leaf $leaves {
+            set widest [expr {max($widest, [span_um [lindex $leaf 1]])}]
+        }
+        if {$widest <= $span} {
+            continue
+        }
+        foreach leaf $leaves {
+            lassign $leaf net sinks
+            foreach group [bisect $sinks $size] {
+                drive_group $net $group $master clkbuf_leafsplit_[incr added]
+            }
+        }
+        puts [format "Tree %s: widest leaf %.0f um, %d leaves split" $name $widest [llength $leaves]]
     }
     return $added
 }
