@@ -116,6 +116,52 @@ proc nearest_leaf {root iterm} {
     return $best
 }
 
+# Bring every register of a gated tree to the tree's full depth
+# The builder leaves an odd register on an upper branch: in run 10 one FIFO clk_div2 register hung two levels
+# above its neighbours and took its clock 90 ps early. Each such group gets buffers in series, one a level.
+set deepened 0
+set chain_master [[ord::get_db] findMaster $cts_cluster_buffer]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [[$inst findITerm GCLK] getNet]
+    if {$root eq "NULL"} {
+        continue
+    }
+    set shallow {}
+    set deepest 0
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match BUF* [[$load getMaster] getName]]} {
+                lappend queue [list [[$load findITerm Y] getNet] [expr {$depth + 1}]]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks]} {
+            set deepest [expr {max($deepest, $depth)}]
+            lappend shallow [list $net $depth $sinks]
+        }
+    }
+    foreach entry $shallow {
+        lassign $entry net depth sinks
+        for {} {$depth < $deepest} {incr depth} {
+            drive_group $net $sinks $chain_master clkbuf_depth_[incr deepened]
+            set net [[lindex $sinks 0] getNet]
+        }
+    }
+}
+puts "Buffers added to bring registers to their tree's depth: $deepened"
+
 # The clock gates, taken off clk_core while its register tree is built
 set gates {}
 foreach inst [$block getInsts] {
