@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
         lappend present [$inst getName]
     }
 }
-# Pins of each net before the repair
+# Pins of each net, and the master and place of each cell, before the repair
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -71,7 +71,15 @@ proc net_pins {block} {
     }
     return $pins
 }
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
 set before [net_pins $block]
+set places_before [cell_places $block]
 
 remove_fillers
 global_route -start_incremental
@@ -88,20 +96,72 @@ foreach name $present {
     }
 }
 
-# Take the wires off every net whose pins changed, and route those again
+# Take the wires off every net whose pins changed, and off every net of a new, resized or moved cell and of
+# the cells beside it, whose pins the change can shut off (run 10 stopped with DRT-1231 on a neighbour's pin)
 set after [net_pins $block]
-set changed 0
+set stale {}
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
+        dict set stale $name 1
     }
 }
-puts "ECO at $corner: $changed nets to route again"
+set moved {}
+dict for {name place} [cell_places $block] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+        lappend moved [$block findInst $name]
+    }
+}
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set buckets {}
+foreach other [$block getInsts] {
+    set box [$other getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]" $other
+}
+foreach inst $moved {
+    set box [$inst getBBox]
+    set candidates {}
+    set column [expr {[$box xMin] / $bucket_size}]
+    set row [expr {[$box yMin] / $bucket_size}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+            if {[dict exists $buckets $key]} {
+                lappend candidates {*}[dict get $buckets $key]
+            }
+        }
+    }
+    foreach other $candidates {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set stale [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO at $corner: [llength $moved] cells new, resized or moved, [dict size $stale] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/[file rootname $::env(ECO_OUT)]_drc.rpt \
-    -droute_end_iter $detail_route_iterations -verbose 1
+set drc_report $build/[file rootname $::env(ECO_OUT)]_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+    # Route every signal net again on the same guides
+    puts "ECO at $corner: detailed routing stopped ($message); routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+}
 write_db $out
