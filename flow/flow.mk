@@ -27,15 +27,16 @@ FANOUT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/fanout.tcl flow/settings.tc
 GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-FINAL_KEY := $(call flow_key,$(ECO_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
+ECO_DELAY_KEY := $(call flow_key,$(ECO_KEY),flow/eco_delay.tcl flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+FINAL_KEY := $(call flow_key,$(ECO_DELAY_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
 $(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb gpl:5_1_gpl.odb place:5_place.odb \
-  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb fanout:6_fanout.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb final:final.gds,\
+  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb fanout:6_fanout.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb eco_delay:9_eco_delay.odb final:final.gds,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan gpl place cts_gates cts cts_repair fanout grt route eco final check-floorplan
+.PHONY: synth floorplan pdn scan gpl place cts_gates cts cts_repair fanout grt route eco eco_delay final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -50,6 +51,7 @@ fanout: $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
 grt: $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
+eco_delay: $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
 final: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Synthesis in ORFS, from a clean work area
@@ -145,8 +147,20 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	$(call eco_step,report,9_eco.odb,9_eco.spef,fast,,9_eco_fast.rpt)
 	touch $@
 
+# Delay buffers on the hold endpoints that repair left, then the extraction of the result
+$(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
+	@echo "eco_delay: key $(ECO_DELAY_KEY)"
+	rm -f $(FLOW_STAMPS)/eco_delay.* $(FLOW_BUILD)/9_eco_delay.odb
+	FLOW_BUILD=$(FLOW_BUILD) /usr/bin/time -v -o $(FLOW_BUILD)/eco_delay.time \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/eco_delay.log flow/eco_delay.tcl
+	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/eco_delay.time
+	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
+	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)
+	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,fast,,9_eco_delay_fast.rpt)
+	touch $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
+
 # Fill and the final database in OpenROAD, then the GDS in KLayout
-$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
+$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
 	rm -f $(FLOW_BUILD)/final.gds
 	$(call flow_stage,final,$(FINAL_KEY))
 	rm -f $(FLOW_STAMPS)/final.*

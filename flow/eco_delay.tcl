@@ -1,0 +1,108 @@
+# Maloja-PCE hold ECO by delay buffers
+
+source [file dirname [info script]]/route_settings.tcl
+set build $::env(FLOW_BUILD)
+
+# Read the ECO's database and its extraction at FF
+read_db $build/9_eco.odb
+set block [ord::get_db_block]
+read_corner fast
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_spef $build/9_eco.spef
+
+# Find the endpoints that repair left under the hold margin
+# repair_timing -hold leaves a few endpoints in every round (RSZ-0064): in run 10 the paths into eight scan
+# inputs stayed at -16.6 ps. Each such pin gets a BUFx2 of its own just before it, up to three in series.
+set margin [expr {1e-12 * $hold_margin / 3.0}]
+set delay_master BUFx2_ASAP7_75t_L
+set added {}
+for {set round 1} {$round <= 3} {incr round} {
+    set late {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [$path pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        lappend late [get_full_name $pin]
+    }
+    puts [format "Hold ECO round %d: %d endpoints under %.1f ps" $round [llength $late] [expr {1e12 * $margin}]]
+    if {![llength $late]} {
+        break
+    }
+    foreach name $late {
+        set index [llength $added]
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name] \
+            -buffer_name hold_eco_${index}_ -net_name hold_eco_net_${index}_
+        lappend added $name
+    }
+}
+set late [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+puts "Hold ECO: [llength $added] delay buffers, [llength $late] endpoints still under the margin"
+if {![llength $added]} {
+    write_db $build/9_eco_delay.odb
+    exit
+}
+
+# Place the new buffers with every other cell held
+set held {}
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[string match hold_eco_* [$inst getName]]} {
+        lappend buffers $inst
+        continue
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+}
+foreach buffer $buffers {
+    if {![$buffer isPlaced]} {
+        set load [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load $iterm
+            }
+        }
+        $buffer setLocation {*}[[$load getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+}
+global_route -start_incremental
+detailed_placement
+foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+
+# Take the wires off the new buffers' nets and the nets of the cells beside them, and route them again
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set stale {}
+foreach buffer $buffers {
+    set box [$buffer getBBox]
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set stale [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $stale] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Hold ECO: [dict size $stale] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/9_eco_delay_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+write_db $build/9_eco_delay.odb
