@@ -19,12 +19,19 @@ read_spef $build/9_eco.spef
 # inputs stayed at -16.6 ps. Each such pin gets a BUFx2 of its own just before it, up to three in series.
 set margin [expr {1e-12 * $hold_margin / 3.0}]
 set delay_master BUFx2_ASAP7_75t_L
+set setup_room 150.0
 set added {}
 for {set round 1} {$round <= 3} {incr round} {
     set late {}
     foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
         set pin [$path pin]
         if {[$pin is_top_level_port]} {
+            continue
+        }
+        # Leave a pin whose setup could not take the delay: at SS setup runs about 110 ps below FF (run 9)
+        set setup [get_property [get_pins [get_full_name $pin]] slack_max]
+        if {![string is double -strict $setup] || $setup < $setup_room} {
+            puts "Hold ECO: [get_full_name $pin] left, setup slack $setup ps at FF"
             continue
         }
         lappend late [get_full_name $pin]
