@@ -51,14 +51,6 @@ if {$slack >= 0} {
     exit
 }
 
-# Hold every present cell in place
-set present {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend present [$inst getName]
-    }
-}
 # Pins of each net, and the master and place of each cell, before the repair
 proc net_pins {block} {
     set pins {}
@@ -88,12 +80,20 @@ if {$kind eq "setup"} {
 } else {
     repair_timing -hold -hold_margin [expr {$hold_margin / 3.0}] -max_utilization $max_utilization
 }
-detailed_placement
-foreach name $present {
+# Legalize only new and resized cells, with every other cell held where it is
+# Cells that were not PLACED, and so not held, moved too in run 10 (141 of them), and one took the access
+# point of u_orbit.u_engine.trim_t[0][30]/SE, which stopped detailed routing with DRT-1231.
+set statuses {}
+dict for {name place} [cell_places $block] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
+    if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [lindex $place 0]} {
+        dict set statuses $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
     }
+}
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
 }
 
 # Take the wires off every net whose pins changed, and off every net of a new, resized or moved cell and of
