@@ -154,14 +154,11 @@ foreach name [dict keys $stale] {
 puts "ECO at $corner: [llength $moved] cells new, resized or moved, [dict size $stale] nets to route again"
 global_route -end_incremental
 set drc_report $build/[file rootname $::env(ECO_OUT)]_drc.rpt
+# If detailed routing stops, keep the database as it came in
+# In run 10 routing every signal net again stopped on the same pin (DRT-1231), so the step gives up instead.
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1} message]} {
-    # Route every signal net again on the same guides
-    puts "ECO at $corner: detailed routing stopped ($message); routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+    puts "ECO at $corner: ABANDONED, detailed routing stopped ($message); $out is the unchanged $in"
+    file copy -force $in $out
+    exit
 }
 write_db $out

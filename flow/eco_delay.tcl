@@ -111,5 +111,10 @@ foreach name [dict keys $stale] {
 }
 puts "Hold ECO: [dict size $stale] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/9_eco_delay_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+# If detailed routing stops, keep the database as it came in
+if {[catch {detailed_route -output_drc $build/9_eco_delay_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+    puts "Hold ECO: ABANDONED, detailed routing stopped ($message); 9_eco_delay.odb is the unchanged 9_eco.odb"
+    file copy -force $build/9_eco.odb $build/9_eco_delay.odb
+    exit
+}
 write_db $build/9_eco_delay.odb

@@ -127,7 +127,9 @@ $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
 	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/route.time
 	touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
-# ECO: extract, hold at FF, extract, setup at SS, extract and report both corners
+# ECO: extract, setup at SS, extract and report both corners. Hold follows in the next stage, by delay
+# buffers on the pins that need them: repair's hold step put in 2 buffers in run 10, and its routing stopped
+# with DRT-1231.
 define eco_step
 	FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6) \
 	    /usr/bin/time -v -o $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).time \
@@ -139,9 +141,7 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	@echo "eco: key $(ECO_KEY)"
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb
 	$(call eco_step,extract,8_route.odb,8_route.spef)
-	$(call eco_step,repair,8_route.odb,8_route.spef,fast,9_eco_hold.odb)
-	$(call eco_step,extract,9_eco_hold.odb,9_eco_hold.spef)
-	$(call eco_step,repair,9_eco_hold.odb,9_eco_hold.spef,slow,9_eco.odb)
+	$(call eco_step,repair,8_route.odb,8_route.spef,slow,9_eco.odb)
 	$(call eco_step,extract,9_eco.odb,9_eco.spef)
 	$(call eco_step,report,9_eco.odb,9_eco.spef,slow,,9_eco_slow.rpt)
 	$(call eco_step,report,9_eco.odb,9_eco.spef,fast,,9_eco_fast.rpt)
