@@ -43,7 +43,7 @@ include scripts/picture.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: gds
 	status=0; \
-	$(MAKE) checks > build/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k checks > build/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) views > build/views.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/maloja_pce || status=1; \
 	wait $$checks || status=1; \

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by readers who had no part in it, by working concrete cases
 through it. A second review added cases R2-1 to R2-6. Each finding below was fixed in the plan and the
 specification. The last column names the testbench run (``+test=NAME``), script or sign-off check that covers
-it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. A
-run on a routed database has not been made yet, so the rows that name one are open.
+it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. The
+rows that name a routed run give the figures of run 10, the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,9 @@ run on a routed database has not been made yet, so the rows that name one are op
      - A divider flop at the clock entry puts clk_div2 at least 148 ps behind clk_core at the east FIFOs.
      - serious
      - The divider gives enables, and each unit gates clk_core with its own ICG.
-     - skew and insertion script on the routed database (not run yet)
+     - ``make check-clock-tree`` on run 10's final database: clk_div2 at most 317.4 ps at SS against 331.4 ps
+       for clk_core, and 44.3 to 46.8 ps between clk_core and the divided clocks at registers that exchange
+       data (limit 80 ps); closed
    * - DR-10
      - An outline sized before the scan-flop swap starts at 54% to 56%.
      - serious
@@ -87,7 +89,8 @@ run on a routed database has not been made yet, so the rows that name one are op
      - The hold budget left out the macros' own 50 ps hold time.
      - minor
      - The budget counts it and carries about 2,000 hold buffers.
-     - fast-corner hold in every sign-off run (not run yet)
+     - fast-corner hold in the sign-off of run 10: 42 endpoints miss by up to 12.8 ps at FF, the worst on
+       scan-chain paths into scan inputs, which the abandoned ECO would have repaired; open
    * - R2-1
      - A 16-bit integer advance wraps at 65,536 samples, far below the delay to a LEO satellite, and the
        propagator never learns what L1 absorbed in its frame timing.

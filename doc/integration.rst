@@ -7,8 +7,9 @@ place it as one macro in the modem top, feed it ``clk_core`` and the two supplie
 that ``make views`` builds. The ports and their behaviour are specified in "Maloja-PCE interface"; this guide
 gives what you need to place, connect and time the block.
 
-Every figure below names the run that made it. The views were developed on run 9, routed, before its ECO
-stage, which is the best routed database so far. When you take the views of a later run, take its figures too.
+Every figure below names the run that made it. Release 1.0 is the final database of run 10, the closing run,
+whose views ``make signoff`` built into ``build/views``. The views were developed on run 9, routed, and the
+figures that name run 9 were not measured again; when you take the views of a later run, take its figures too.
 
 Outline and keep-out
 --------------------
@@ -57,19 +58,20 @@ a ``BUFx4_ASAP7_75t_R``. You must deliver it with a transition no slower than th
 The block's trees start at the pin. The mean arrival at the registers, from the pin, is what the port budgets
 count from, and the range is what you balance your own sinks against.
 
-==========  ===================  =======  ====================  ==================
-Clock       SS mean (range)      TT mean  FF mean (range)       Limit (SS)
-==========  ===================  =======  ====================  ==================
-clk_core    298.1 (280.4-354.2)  223.9    183.2 (171.8-219.3)   350 ps insertion
-clk_div2    310.3 (281.8-369.7)  233.0    190.0 (177.8-231.7)   420 ps insertion
-clk_div4    294.8 (302.9-333.6)  221.9    181.0 (185.1-206.2)   420 ps insertion
-clk_rf      165.4 (161.4-202.7)  123.7    100.9 (93.3-128.1)
-clk_gnss    89.0 (94.0-96.8)     65.6     52.5 (54.9-57.3)
-==========  ===================  =======  ====================  ==================
+==========  ===================  ===================  ==================
+Clock       SS mean (range)      FF mean (range)      Limit (SS)
+==========  ===================  ===================  ==================
+clk_core    295.6 (268.9-331.4)  191.7 (169.6-215.3)  350 ps insertion
+clk_div2    292.8 (261.7-317.4)  184.9 (163.2-204.2)  420 ps insertion
+clk_div4    304.0 (293.1-330.2)  193.9 (184.1-215.5)  420 ps insertion
+clk_rf      157.2 (143.2-178.5)  101.1 (88.6-118.6)
+clk_gnss    81.7 (79.4-84.7)     48.4 (45.8-52.0)
+==========  ===================  ===================  ==================
 
-Times are in ps. The means are sign-off's mean register arrivals (run 9, sign-off before the ECO stage), and the
-ranges the late arrivals with 5% OCV from the clock-tree report (run 9, routed). A mean can lie outside its
-range because the two differ in derate. clk_core misses its 350 ps insertion limit at SS by 4.2 ps in run 9.
+Times are in ps: the late arrivals at the register and macro clock pins, with 5% OCV, from the clock-tree
+report of run 10, the closing run (``make check-clock-tree`` on its final database). Every figure is within
+its limit at SS and at FF. The port budgets count from sign-off's mean register arrival, which takes the
+middle of the early and late arrivals and so lies a little below these means.
 The timing models also carry each clock's insertion as minimum and maximum clock-tree arcs, at each corner.
 
 clk_rf and clk_gnss come with their data from the transceiver and the receiver, and are asynchronous to
@@ -237,16 +239,18 @@ against +5011.3 ps and -5.5 ps in sign-off's shift run at SS, a difference that 
 What is not signed off
 ----------------------
 
-The block is not signed off. The whole sign-off of run 9's routed database before its ECO stage ended in
-SIGNOFF FAIL (run 9, sign-off before the ECO stage). Setup is met in both modes at every corner (func +25.2 ps
-at SS), while these miss:
+The block is not signed off. The whole sign-off of run 10's final database ended in SIGNOFF FAIL with 23 checks
+passed (run 10, the closing run). These misses remain:
 
-* hold at FF, -13.9 ps on 56 endpoints (worst from ``scan_in[0]``), which the unfinished ECO stage repairs
-* slew on the ``test_mode`` net (653 ps against 320 ps at SS), and ``scan_out`` ports driven by their gates
-  without a buffer
-* clock-pin slew at TT, 71.0 ps against 60 ps on 7 of 17,978 pins
-* at SS, clk_core insertion 354.2 ps against 350 ps, and skew within clk_div2 87.9 ps against 80 ps
-* the ``rtl`` proof, which leaves registers without a partner
+* setup at SS, -4.5 ps on 22 scan enables, every path from ``scan_en`` (so a functional-mode miss on a path that
+  only matters when ``scan_en`` switches)
+* hold at FF, -12.8 ps on 42 endpoints, and at TT, -5.6 ps on 2, on scan-chain paths into scan inputs; no port
+  path misses
+* data slew at SS, 360 ps against 320 ps on 77 pins of four high-fanout nets
+* clock-tree slew against the constraints' 60 ps on 12 pins at SS (sign-off's clock-pin check passes)
 
-The views were made from that same database. They have not been read by a chip-top flow, and the timing
+The ECO stages would have repaired the first two, but their detailed routing stopped with DRT-1231 on a pin that
+they had not changed, so the final database carries no ECO.
+
+The views of run 10 were made from that same database. They have not been read by a chip-top flow, and the timing
 models have not been compared with the flat netlist in a top-level session.
