@@ -162,3 +162,30 @@ clock tree (SS, FF)     fail: clk_core 354.2 ps, clk_div2       pass: 331.4 ps, 
                         skew 87.9 ps                           46.8 ps
 clock slew (60 ps)      could not run (no limit in the SDC)    fail: 12 pins at SS (77.3 ps worst, the
                                                                clock pins of three large gates), 7 at FF
+SLVT share              0.26% (371 cells)                      0.24% (336 of the standard cells), pass
+four-state              pass, RTL and routed netlist           pass, RTL and final netlist (1,398 checks
+                                                               of 11 control outputs each)
+divider phase           pass, RTL and routed netlist           pass, RTL and final netlist (3 core edges
+                                                               from the release edge to the first slot)
+scan shift              pass, routed netlist                   pass, 8 chains, 17,829 flops, 5,741 edges
+======================  =====================================  =====================================
+
+Excerpts: ``build/checks/clock_tree.rpt`` is the clock table above; the divider phase report reads
+``DIVIDER PASS: phase 3 core edges from the release edge to the first slot start`` on the RTL and on the final
+netlist (``build/checks/divider-rtl``, ``divider-gates``).
+
+Release
+-------
+
+``signoff run signoff/maloja_pce.toml --release`` was started beside the sign-off (three jobs,
+``build/signoff-release``) and had not ended when this record was written; its slack and electrical checks
+had failed, as in the whole run, so its verdict cannot be a pass. The hand-off views were built by the same
+``make signoff`` into ``build/views`` (10 views).
+
+Not done
+--------
+
+- The ECO stages could not be routed (above), so setup at SS (-4.5 ps), hold at FF (-12.8 ps) and TT (-5.6 ps)
+  stay open.
+- The data slew on four high-fanout nets was found in this run and had no attempt.
+- Clock-tree slew against the 60 ps limit misses on 12 pins at SS.

@@ -55,8 +55,8 @@ the row names another run.
 | the netlist against the RTL | proved | sign-off `rtl` passes (62 of 56,056 points on random cycles) | run 10, sign-off |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | run 10, sign-off `bench` |
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
-| divider phase against the slot strobe | fixed, RTL and netlist | see the run record | run 10, `make check-divider-phase` |
-| no control output unknown after reset | four-state simulation | see the run record | run 10, `make check-xprop` |
+| divider phase against the slot strobe | fixed, RTL and netlist | 3 core edges, fixed on the RTL and the final netlist | run 10, `make check-divider-phase` |
+| no control output unknown after reset | four-state simulation | passes on the RTL and on the final netlist (1,398 checks) | run 10, `make check-xprop` |
 | outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 10, sign-off `goals` |
 | starting utilization | 53% | 52.8% of the core less the PLL keep-out; 55.4% placed and routed | run 10, floorplan and sign-off |
 | cells | about 110,000 at synthesis | 123,179 at synthesis (sign-off `size` passes), 141,136 placed with scan, buffers and taps | run 10, sign-off |
@@ -99,6 +99,12 @@ four jobs, and the stages to global placement 5.
 closing run took about four hours of stages: synthesis 22.5 minutes, detailed routing 47 minutes at ten
 threads (42.3 GB at its peak, so nothing else may run beside it; the Makefile runs its stages one at a time),
 and the sign-off 55 minutes.
+
+## Release
+
+Release 1.0 is this commit's README and the final database of run 10, built from commit 7232fc8. It is not signed
+off, for the misses listed above. `signoff run --release` was started on it and had not ended when the release
+landed; its slack and electrical checks had failed.
 
 ## Hand-off views
 
