@@ -139,8 +139,8 @@ slack, setup              +25.2 ps (func SS)                            -4.5 ps 
 slack, hold               -13.9 ps FF (56), worst from ``scan_in[0]``   -12.8 ps FF (42), -5.6 ps TT (2), scan
                                                                         inputs; no port path misses
 clocks                    fail: 71.0 ps at TT on 7 pins                 pass (48.0 ps worst clock pin at TT)
-electrical                fail: ``test_mode`` net 653 ps, ``scan_out``   77 pins at SS (360 ps worst) on four nets
-                          ports without buffers                         of 105 to 139 pins; ``test_mode`` and
+electrical                fail: ``test_mode`` net 653 ps,               77 pins at SS (360 ps worst) on four nets
+                          ``scan_out`` ports without buffers            of 105 to 139 pins; ``test_mode`` and
                                                                         port buffers pass
 record                    no row                                        17 figures recorded
 IR drop, power            0.70%, 63.7 mW                                0.43%, 62.9 mW
@@ -158,8 +158,8 @@ divider-phase, scan-shift and SLVT checks were run again by hand with ``make -k`
 ======================  =====================================  =====================================
 Check                   Run 9                                  Run 10
 ======================  =====================================  =====================================
-clock tree (SS, FF)     fail: clk_core 354.2 ps, clk_div2       pass: 331.4 ps, skew 55.8 ps, exchange
-                        skew 87.9 ps                           46.8 ps
+clock tree (SS, FF)     fail: clk_core 354.2 ps,               pass: 331.4 ps, skew 55.8 ps, exchange
+                        clk_div2 skew 87.9 ps                  46.8 ps
 clock slew (60 ps)      could not run (no limit in the SDC)    fail: 12 pins at SS (77.3 ps worst, the
                                                                clock pins of three large gates), 7 at FF
 SLVT share              0.26% (371 cells)                      0.24% (336 of the standard cells), pass
