@@ -1,6 +1,6 @@
 # Maloja-PCE hold ECO by delay buffers
 
-source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/eco_settings.tcl
 set build $::env(FLOW_BUILD)
 
 # Read the ECO's database and its extraction at FF
@@ -18,6 +18,7 @@ read_spef $build/9_eco.spef
 # repair_timing -hold leaves a few endpoints in every round (RSZ-0064): in run 10 the paths into eight scan
 # inputs stayed at -16.6 ps. Each such pin gets a BUFx2 of its own just before it, up to three in series.
 set margin [expr {1e-12 * $hold_margin / 3.0}]
+set places_before [cell_places $block]
 set delay_master BUFx2_ASAP7_75t_L
 set setup_room 150.0
 set added {}
@@ -54,16 +55,12 @@ if {![llength $added]} {
     exit
 }
 
-# Place the new buffers with every other cell held
-set held {}
+# Place the new buffers with every other cell held, each first at its load
 set buffers {}
 foreach inst [$block getInsts] {
     if {[string match hold_eco_* [$inst getName]]} {
         lappend buffers $inst
-        continue
     }
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
 }
 foreach buffer $buffers {
     if {![$buffer isPlaced]} {
@@ -77,43 +74,14 @@ foreach buffer $buffers {
         $buffer setPlacementStatus PLACED
     }
 }
+remove_fillers
 global_route -start_incremental
-detailed_placement
-foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
+legalize_changed $block $places_before
 
-# Take the wires off the new buffers' nets and the nets of the cells beside them, and route them again
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set stale {}
-foreach buffer $buffers {
-    set box [$buffer getBBox]
-    foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-            || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set stale [$net getName] 1
-            }
-        }
-    }
-}
-foreach name [dict keys $stale] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "Hold ECO: [dict size $stale] nets to route again"
-global_route -end_incremental
-# If detailed routing stops, keep the database as it came in
-if {[catch {detailed_route -output_drc $build/9_eco_delay_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
-    puts "Hold ECO: ABANDONED, detailed routing stopped ($message); 9_eco_delay.odb is the unchanged 9_eco.odb"
+# Route again the new buffers' nets and the nets of the cells beside them; if detailed routing stops, keep
+# the database as it came in
+if {![route_again $block [nets_near $block $buffers 2.0] $build/9_eco_delay_drc.rpt]} {
+    puts "Hold ECO: ABANDONED, detailed routing stopped; 9_eco_delay.odb is the unchanged 9_eco.odb"
     file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit
 }

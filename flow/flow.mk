@@ -26,8 +26,8 @@ CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl f
 FANOUT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
-ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-ECO_DELAY_KEY := $(call flow_key,$(ECO_KEY),flow/eco_delay.tcl flow/eco.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/eco_settings.tcl flow/flow.mk flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+ECO_DELAY_KEY := $(call flow_key,$(ECO_KEY),flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FINAL_KEY := $(call flow_key,$(ECO_DELAY_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
@@ -127,19 +127,33 @@ $(FLOW_STAMPS)/route.$(ROUTE_KEY): | $(FLOW_STAMPS)/grt.$(GRT_KEY)
 	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/route.time
 	touch $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 
-# ECO: extract, setup at SS, extract and report both corners. Hold follows in the next stage, by delay
-# buffers on the pins that need them: repair's hold step put in 2 buffers in run 10, and its routing stopped
-# with DRT-1231.
+# Detailed routing of a routed database read back can stop with DRT-1231 on a pin that no change touched: in
+# run 10 it stopped on u_orbit.u_engine.trim_t[0][30]/SE with nothing changed at all, and passed it with
+# that pin's net unrouted. An attempt that stops so adds each such pin to eco_access_pins.txt, whose nets the
+# next attempt routes again too; each attempt's log is kept. After three the step keeps its input database.
+define eco_attempts
+	for attempt in 1 2 3; do \
+	    FLOW_BUILD=$(FLOW_BUILD) $(1) /usr/bin/time -v -o $(FLOW_BUILD)/$(2).time \
+	        openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/$(2).log $(3) || exit 1; \
+	    grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/$(2).time; \
+	    cp $(FLOW_BUILD)/$(2).log $(FLOW_BUILD)/$(2).attempt$$attempt.log; \
+	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_BUILD)/$(2).log \
+	        > $(FLOW_BUILD)/$(2).pins; \
+	    [ -s $(FLOW_BUILD)/$(2).pins ] || break; \
+	    cat $(FLOW_BUILD)/$(2).pins >> $(FLOW_BUILD)/eco_access_pins.txt; \
+	    echo "$(2): attempt $$attempt stopped on a pin without access point"; \
+	done
+endef
+
+# ECO: extract; slew, capacitance and setup at SS; extract and report both corners. Hold follows in the
+# next stage, by delay buffers on the pins that need them: repair's hold step put in 2 buffers in run 10.
 define eco_step
-	FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6) \
-	    /usr/bin/time -v -o $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).time \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).log flow/eco.tcl
-	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/eco_$(1)_$(basename $(2))_$(4).time
+	$(call eco_attempts,ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6),eco_$(1)_$(basename $(2))_$(4),flow/eco.tcl)
 endef
 
 $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	@echo "eco: key $(ECO_KEY)"
-	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb
+	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/eco_access_pins.txt
 	$(call eco_step,extract,8_route.odb,8_route.spef)
 	$(call eco_step,repair,8_route.odb,8_route.spef,slow,9_eco.odb)
 	$(call eco_step,extract,9_eco.odb,9_eco.spef)
@@ -151,9 +165,7 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	@echo "eco_delay: key $(ECO_DELAY_KEY)"
 	rm -f $(FLOW_STAMPS)/eco_delay.* $(FLOW_BUILD)/9_eco_delay.odb
-	FLOW_BUILD=$(FLOW_BUILD) /usr/bin/time -v -o $(FLOW_BUILD)/eco_delay.time \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/eco_delay.log flow/eco_delay.tcl
-	grep -E 'Maximum resident|Elapsed' $(FLOW_BUILD)/eco_delay.time
+	$(call eco_attempts,,eco_delay,flow/eco_delay.tcl)
 	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
 	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)
 	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,fast,,9_eco_delay_fast.rpt)

@@ -1,0 +1,133 @@
+# Maloja-PCE procedures of the ECO stages on the routed database
+
+source [file dirname [info script]]/route_settings.tcl
+
+# Pins on which an earlier attempt's detailed routing found no access point (DRT-1231), one a line.
+# The stage's make recipe writes the file from the attempt's log and routes again.
+proc access_pins_file {} {
+    return $::env(FLOW_BUILD)/eco_access_pins.txt
+}
+
+# Pins of each net, and the master and place of each cell
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        set list {}
+        foreach iterm [$net getITerms] {
+            lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+# Legalize only the cells that are new or have a new master, with every other cell held where it is
+# Cells that were not PLACED, and so not held by their status alone, moved too in run 10 (141 of them).
+proc legalize_changed {block places_before} {
+    set statuses {}
+    dict for {name place} [cell_places $block] {
+        set inst [$block findInst $name]
+        if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [lindex $place 0]} {
+            dict set statuses $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+}
+
+# Names of the signal nets of every cell within reach (um) of the given cells, whose pins a change there
+# can shut off
+proc nets_near {block insts reach_um} {
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
+    set buckets {}
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        dict lappend buckets "[expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]" $other
+    }
+    set names {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set column [expr {[$box xMin] / $bucket_size}]
+        set row [expr {[$box yMin] / $bucket_size}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                if {![dict exists $buckets $key]} {
+                    continue
+                }
+                foreach other [dict get $buckets $key] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+                        || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set names [$net getName] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# Names of the nets on the pins that an earlier attempt's router found without an access point
+# Run 10's routed database, read back and routed again with nothing changed, stopped with DRT-1231 on
+# u_orbit.u_engine.trim_t[0][30]/SE; with only that pin's net unrouted, routing passed it.
+proc access_pin_nets {block} {
+    set names {}
+    if {![file exists [access_pins_file]]} {
+        return $names
+    }
+    set channel [open [access_pins_file]]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        set cut [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            error "access pin $line: no such cell"
+        }
+        set iterm [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "access pin $line: no such connected pin"
+        }
+        lappend names [[$iterm getNet] getName]
+    }
+    close $channel
+    return $names
+}
+
+# Take the wires off the named nets and off the nets of the access pins, and route them again.
+# Returns 1 if detailed routing ran to its end, 0 if it stopped.
+proc route_again {block names drc_report} {
+    set names [lsort -unique [concat $names [access_pin_nets $block]]]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [llength $names] nets to route again"
+    global_route -end_incremental
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::detail_route_iterations -verbose 1} message]} {
+        puts "ECO: detailed routing stopped ($message)"
+        return 0
+    }
+    return 1
+}
