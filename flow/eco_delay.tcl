@@ -21,21 +21,49 @@ set margin [expr {1e-12 * $hold_margin / 3.0}]
 set places_before [cell_places $block]
 set delay_master BUFx2_ASAP7_75t_L
 set setup_room 150.0
+# Names of the register and macro pins whose hold slack is under a bound
+# The paths that the timer returns are freed by the next query, so their pins are read before any other.
+proc hold_endpoints {bound} {
+    set names {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $bound] {
+        set pin [$path pin]
+        if {![$pin is_top_level_port]} {
+            lappend names [get_full_name $pin]
+        }
+    }
+    return $names
+}
+# The setup slack of each endpoint is read once, before any buffer goes in: in run 11, reading a pin's setup
+# slack while the hold paths were still in use stopped the timer on an assertion (a table index out of
+# range). Each buffer already in front of a pin counts as setup_step ps less. The endpoints read reach 20 ps
+# above the margin, since a buffer on one load of a net speeds up its other loads: in run 11 three address
+# pins of u_orbit.u_eph_ram1 fell under the margin once the first round had buffered those of u_eph_ram0.
+set setup_step 30.0
+set setup_slack {}
+foreach name [hold_endpoints [expr {$margin + 20e-12}]] {
+    dict set setup_slack $name [get_property [get_pins $name] slack_max]
+}
 set added {}
 for {set round 1} {$round <= 3} {incr round} {
     set late {}
-    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        set pin [$path pin]
-        if {[$pin is_top_level_port]} {
+    foreach name [hold_endpoints $margin] {
+        if {![dict exists $setup_slack $name]} {
+            puts "Hold ECO: $name left, under the margin only after the first round"
             continue
         }
         # Leave a pin whose setup could not take the delay: at SS setup runs about 110 ps below FF (run 9)
-        set setup [get_property [get_pins [get_full_name $pin]] slack_max]
-        if {![string is double -strict $setup] || $setup < $setup_room} {
-            puts "Hold ECO: [get_full_name $pin] left, setup slack $setup ps at FF"
+        set setup [dict get $setup_slack $name]
+        if {![string is double -strict $setup]} {
+            puts "Hold ECO: $name left, no setup slack"
             continue
         }
-        lappend late [get_full_name $pin]
+        set setup [expr {$setup - $setup_step * [llength [lsearch -all -exact $added $name]]}]
+        if {$setup < $setup_room} {
+            puts "Hold ECO: $name left, setup slack $setup ps at FF"
+            continue
+        }
+        lappend late $name
     }
     puts [format "Hold ECO round %d: %d endpoints under %.1f ps" $round [llength $late] [expr {1e12 * $margin}]]
     if {![llength $late]} {
@@ -48,7 +76,7 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend added $name
     }
 }
-set late [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+set late [hold_endpoints $margin]
 puts "Hold ECO: [llength $added] delay buffers, [llength $late] endpoints still under the margin"
 if {![llength $added]} {
     write_db $build/9_eco_delay.odb
