@@ -28,6 +28,7 @@ unit-tests:
 include flow/flow.mk
 include flow/eco_setup.mk
 include flow/eco_hold.mk
+include flow/eco_open.mk
 include flow/views.mk
 
 # Constraints and taps of the globally placed design

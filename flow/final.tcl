@@ -3,7 +3,7 @@
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
-read_db $build/9_eco_hold.odb
+read_db $build/9_eco_open.odb
 
 # Fill every empty site, then connect the new cells' supplies. Each threshold voltage has its own implant,
 # so the filler beside a cell must be of its flavor: the two-site and the one-site filler of each.

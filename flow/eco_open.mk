@@ -1,0 +1,20 @@
+# Maloja-PCE ECO stage: route the signal nets that have no wires (flow/eco_open.tcl), after the hold ECO
+
+ECO_OPEN_KEY := $(call flow_key,$(ECO_HOLD_KEY),flow/eco_open.mk flow/eco_open.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl)
+
+$(if $(wildcard $(FLOW_BUILD)/9_eco_open.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_open.*))
+
+.PHONY: eco_open
+eco_open: $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY)
+
+$(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY): | $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY)
+	@echo "eco_open: key $(ECO_OPEN_KEY)"
+	rm -f $(FLOW_STAMPS)/eco_open.* $(FLOW_STAMPS)/final.* $(FLOW_BUILD)/9_eco_open.odb
+	$(call eco_attempts,ECO_IN=9_eco_hold.odb ECO_OUT=9_eco_open.odb,eco_open,flow/eco_open.tcl)
+	$(call eco_step,extract,9_eco_open.odb,9_eco_open.spef)
+	$(call eco_step,report,9_eco_open.odb,9_eco_open.spef,slow,,9_eco_open_slow.rpt)
+	$(call eco_step,report,9_eco_open.odb,9_eco_open.spef,fast,,9_eco_open_fast.rpt)
+	touch $@
+
+# The final database is built from this stage's result
+$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY)

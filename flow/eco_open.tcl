@@ -1,0 +1,55 @@
+# Maloja-PCE ECO: route every signal net that has no wires
+#
+# The hold ECO creates its buffers' output nets before the incremental global route starts, so those nets get
+# no route guides and detailed routing passes them by without a message: in run 11, 18 of them reached sign-off
+# unrouted (its lvs check: "18 of 142164 nets open"). This step finds every net of two or more connections that
+# has no wires, hands each to the incremental global route by reconnecting one of its pins, and routes them.
+# It stops with an error if any such net is still without wires afterwards.
+
+source [file dirname [info script]]/eco_settings.tcl
+set build $::env(FLOW_BUILD)
+set in $build/$::env(ECO_IN)
+set out $build/$::env(ECO_OUT)
+
+read_db $in
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Signal nets with two or more connections and no wires
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+set open [unrouted_nets $block]
+puts "ECO: [llength $open] signal nets without wires"
+if {![llength $open]} {
+    file copy -force $in $out
+    exit
+}
+foreach name $open {
+    puts "ECO: unrouted $name"
+}
+global_route -start_incremental
+foreach name $open {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
+if {![route_again $block $open $build/[file rootname $::env(ECO_OUT)]_drc.rpt]} {
+    error "detailed routing stopped"
+}
+set left [unrouted_nets $block]
+if {[llength $left]} {
+    error "[llength $left] signal nets still without wires: [lrange $left 0 9]"
+}
+write_db $out
