@@ -3,7 +3,7 @@
 # The hold ECO creates its buffers' output nets before the incremental global route starts, so those nets get
 # no route guides and detailed routing passes them by without a message: in run 11, 18 of them reached sign-off
 # unrouted (its lvs check: "18 of 142164 nets open"). This step finds every net of two or more connections that
-# has no wires, hands each to the incremental global route by reconnecting one of its pins, and routes them.
+# has no wires, makes each anew once the incremental global route has started, and routes them.
 # It stops with an error if any such net is still without wires afterwards.
 
 source [file dirname [info script]]/eco_settings.tcl
@@ -38,14 +38,26 @@ if {![llength $open]} {
 foreach name $open {
     puts "ECO: unrouted $name"
 }
+# Each net is made anew once the incremental global route has started, as repair's new nets are, and its pins
+# move to it: reconnecting a pin of the old net gave it no route guides (run 11)
 global_route -start_incremental
+set nets {}
 foreach name $open {
     set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    if {[llength [$net getBTerms]]} {
+        error "$name without wires has a port, which this step does not make anew"
+    }
+    set iterms [$net getITerms]
+    set sig [$net getSigType]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $sig
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lappend nets $name
 }
-if {![route_again $block $open $build/[file rootname $::env(ECO_OUT)]_drc.rpt]} {
+if {![route_again $block $nets $build/[file rootname $::env(ECO_OUT)]_drc.rpt]} {
     error "detailed routing stopped"
 }
 set left [unrouted_nets $block]
