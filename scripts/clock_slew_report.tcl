@@ -1,17 +1,8 @@
 # Clock tree slew against the SDC's clock-path limit
 
-# OpenROAD passes no arguments to a script, so the inputs come from SLEW_* variables.
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc fail {message} {
-    puts "clock_slew_report: FAIL: $message"
-    exit 2
-}
+set report_tool clock_slew_report
+set report_prefix SLEW
+source [file join [file dirname [info script]] report_common.tcl]
 
 set database [setting SLEW_DB]
 set sdcs [setting SLEW_SDCS]
@@ -122,30 +113,7 @@ if {[dict size $clock_limit] == 0} {
 }
 
 # Load the corner's SPEF, estimate the wires of an unrouted stage, or extract them from the routed wires
-set spef [setting SLEW_SPEF_$corner]
-set estimate [setting SLEW_ESTIMATE]
-if {$estimate ne ""} {
-    if {$estimate ni {placement global_routing}} {
-        fail "SLEW_ESTIMATE is '$estimate', not placement or global_routing"
-    }
-    puts "clock_slew_report: estimating parasitics from $estimate, clock wires on [setting SLEW_WIRE_LAYER M5]"
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer [setting SLEW_WIRE_LAYER M5]
-    estimate_parasitics -$estimate
-    set parasitics "estimated from $estimate"
-} elseif {$spef ne ""} {
-    if {![file readable $spef]} {
-        fail "$spef not found"
-    }
-    puts "clock_slew_report: reading $spef"
-    read_spef $spef
-    set parasitics "SPEF $spef"
-} else {
-    set rules [setting SLEW_RCX_RULES $platform/rcx_patterns.rules]
-    puts "clock_slew_report: extracting parasitics with $rules"
-    extract_parasitics -ext_model_file $rules
-    set parasitics "extracted with [file tail $rules]"
-}
+set parasitics [load_parasitics $corner $platform]
 
 # Stop the walk at registers and macros
 set leaves [dict create]

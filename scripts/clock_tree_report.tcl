@@ -1,17 +1,8 @@
 # Clock insertion and skew
 
-# OpenROAD passes no arguments to a script, so the inputs come from CLOCK_* variables.
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc fail {message} {
-    puts "clock_tree_report: FAIL: $message"
-    exit 2
-}
+set report_tool clock_tree_report
+set report_prefix CLOCK
+source [file join [file dirname [info script]] report_common.tcl]
 
 set database [setting CLOCK_DB]
 set sdc [setting CLOCK_SDC]
@@ -111,30 +102,7 @@ foreach instance [$block getInsts] {
 }
 
 # Load the corner's SPEF, estimate the wires of an unrouted stage, or extract them from the routed wires
-set spef [setting CLOCK_SPEF_$corner]
-set estimate [setting CLOCK_ESTIMATE]
-if {$estimate ne ""} {
-    if {$estimate ni {placement global_routing}} {
-        fail "CLOCK_ESTIMATE is '$estimate', not placement or global_routing"
-    }
-    puts "clock_tree_report: estimating parasitics from $estimate, clock wires on [setting CLOCK_WIRE_LAYER M5]"
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
-    estimate_parasitics -$estimate
-    set parasitics "estimated from $estimate"
-} elseif {$spef ne ""} {
-    if {![file readable $spef]} {
-        fail "$spef not found"
-    }
-    puts "clock_tree_report: reading $spef"
-    read_spef $spef
-    set parasitics "SPEF $spef"
-} else {
-    set rules [setting CLOCK_RCX_RULES $platform/rcx_patterns.rules]
-    puts "clock_tree_report: extracting parasitics with $rules"
-    extract_parasitics -ext_model_file $rules
-    set parasitics "extracted with [file tail $rules]"
-}
+set parasitics [load_parasitics $corner $platform]
 
 # Collect the clock arrival at every register and macro clock pin
 set macros {}
