@@ -179,7 +179,8 @@ Release
 
 ``signoff run signoff/maloja_pce.toml --release`` was started beside the sign-off (three jobs,
 ``build/signoff-release``) and had not ended when this record was written; its slack and electrical checks
-had failed, as in the whole run, so its verdict cannot be a pass. The hand-off views were built by the same
+had failed, as in the whole run, so its verdict cannot be a pass. It was stopped by the end of the working
+session after 23 of its checks (4,836 s), with no verdict; run 11 made the release run again. The hand-off views were built by the same
 ``make signoff`` into ``build/views`` (10 views).
 
 Not done
