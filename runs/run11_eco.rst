@@ -182,4 +182,27 @@ took one more pin over the limit at SS. ``build/checks/clock_tree.rpt`` and the 
 Release
 -------
 
-FILL
+``signoff run signoff/maloja_pce.toml -j 4 --release`` ran on the same final database beside the sign-off, at
+a lower priority (``build/signoff-release``, 84 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL maloja_pce (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+
+Its slack check fails on the same two hold endpoints at FF; its record check passes against
+``runs/signoff.csv``. The hand-off views were built by the same ``make signoff`` into ``build/views`` (10
+views). Release 1.1 is this run's final database, not signed off.
+
+Not done
+--------
+
+- Hold at FF, -0.4 ps on two endpoints: a third hold ECO would need another routed stage and sign-off (about
+  an hour and a half), which did not fit in the session.
+- Clock-tree slew against the 60 ps limit: 13 pins at SS; the third tree change needs the trees and routing
+  built again.
+- The hold ECO script still creates its nets before the incremental global route starts (``eco_open`` routes
+  them).
+- Run 11 is a continuation in run 10's clone, not a new build from a fresh clone: the stages up to detailed
+  routing are run 10's, kept by their content keys; a fresh ``make signoff`` takes about five and a half
+  hours.

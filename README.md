@@ -107,7 +107,9 @@ sign-off about an hour.
 
 Release 1.1 is this commit's README and the final database of run 11, built at commit 3357c97 (the last
 commit of the flow; later commits change documents and the clock reports' shared code, whose reports read
-the same). It is not signed off, for the misses listed below. RELEASE_RUN
+the same). It is not signed off, for the misses listed below. `signoff run signoff/maloja_pce.toml --release` on it
+(run 11, `build/signoff-release`) ended in `SIGNOFF FAIL maloja_pce (not signed off): 27 passed; failed:
+slack`, on the same two hold endpoints.
 
 Release 1.0 was the final database of run 10, built from a fresh clone of commit 7232fc8, without any ECO and
 not signed off; its `signoff run --release` was stopped by the end of the working session with no verdict.
