@@ -17,7 +17,14 @@ read_spef $build/9_eco.spef
 # Find the endpoints that repair left under the hold margin
 # repair_timing -hold leaves a few endpoints in every round (RSZ-0064): in run 10 the paths into eight scan
 # inputs stayed at -16.6 ps. Each such pin gets a BUFx2 of its own just before it, up to three in series.
-set margin [expr {1e-12 * $hold_margin / 3.0}]
+# The margin is a third of the flow's, unless the stage gives ECO_HOLD_MARGIN (ps): the last hold ECO takes
+# the whole margin, since the routing of later steps moves neighbouring wires (in run 11 it took two pins
+# from above 1.7 ps to -0.4 ps at FF).
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set margin [expr {1e-12 * $::env(ECO_HOLD_MARGIN)}]
+} else {
+    set margin [expr {1e-12 * $hold_margin / 3.0}]
+}
 set places_before [cell_places $block]
 set delay_master BUFx2_ASAP7_75t_L
 set setup_room 150.0
@@ -44,6 +51,10 @@ set setup_slack {}
 foreach name [hold_endpoints [expr {$margin + 20e-12}]] {
     dict set setup_slack $name [get_property [get_pins $name] slack_max]
 }
+# The incremental global route starts before any buffer goes in, so that the buffers' new nets get route
+# guides: in run 11 the nets made before it reached detailed routing without guides and stayed unrouted.
+remove_fillers
+global_route -start_incremental
 set added {}
 for {set round 1} {$round <= 3} {incr round} {
     set late {}
@@ -79,7 +90,7 @@ for {set round 1} {$round <= 3} {incr round} {
 set late [hold_endpoints $margin]
 puts "Hold ECO: [llength $added] delay buffers, [llength $late] endpoints still under the margin"
 if {![llength $added]} {
-    write_db $build/9_eco_delay.odb
+    file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit
 }
 
@@ -102,8 +113,6 @@ foreach buffer $buffers {
         $buffer setPlacementStatus PLACED
     }
 }
-remove_fillers
-global_route -start_incremental
 legalize_changed $block $places_before
 
 # Route again the new buffers' nets and the nets of the cells beside them; if detailed routing stops, keep

@@ -6,6 +6,9 @@
 # ECO's result, in a folder of its own holding a copy of that database under the input names, and its result feeds fill
 # and the final database.
 
+# The whole hold margin of the flow (ps), where the first hold ECO takes a third of it
+ECO_HOLD_MARGIN := 5.0
+
 ECO_HOLD_KEY := $(call flow_key,$(ECO_SETUP_KEY),flow/eco_hold.mk flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 
 $(if $(wildcard $(FLOW_BUILD)/9_eco_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_hold.*))
@@ -22,7 +25,7 @@ $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): | $(FLOW_STAMPS)/eco_setup.$(ECO_SETUP_
 	mkdir -p $(STAGE_PARENT)/eco_hold
 	cp $(STAGE_PARENT)/9_eco_setup.odb $(FLOW_BUILD)/9_eco.odb
 	cp $(STAGE_PARENT)/9_eco_setup.spef $(FLOW_BUILD)/9_eco.spef
-	$(call eco_attempts,,eco_delay,flow/eco_delay.tcl)
+	$(call eco_attempts,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco_delay,flow/eco_delay.tcl)
 	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
 	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)
 	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,fast,,9_eco_delay_fast.rpt)

@@ -1,9 +1,10 @@
 # Maloja-PCE ECO: route every signal net that has no wires
 #
-# The hold ECO creates its buffers' output nets before the incremental global route starts, so those nets get
-# no route guides and detailed routing passes them by without a message: in run 11, 18 of them reached sign-off
-# unrouted (its lvs check: "18 of 142164 nets open"). This step finds every net of two or more connections that
-# has no wires, makes each anew once the incremental global route has started, and routes them.
+# A net made before the incremental global route starts gets no route guides, and detailed routing passes it
+# by without a message: in run 11 the hold ECO made its buffers' output nets so, and 18 of them reached
+# sign-off unrouted (its lvs check: "18 of 142164 nets open"). The hold ECO now starts the incremental route
+# first; this step stays as a guard. It finds every net of two or more connections that has no wires, makes
+# each anew once the incremental global route has started, and routes them; with none, it copies its input.
 # It stops with an error if any such net is still without wires afterwards.
 
 source [file dirname [info script]]/eco_settings.tcl
