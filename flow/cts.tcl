@@ -1,6 +1,7 @@
 # Maloja-PCE clock trees, second part: the register trees of clk_core, clk_rf and clk_gnss,
 # the clock gates hung on the clk_core tree where their registers meet the clk_core mean,
-# and each SRAM clock pin on a buffer of its own at the leaves' depth. Timing repair against the trees follows in flow/repair.tcl.
+# each SRAM clock pin on a buffer of its own at the leaves' depth, and the clock-path slew steps of
+# flow/cts_slew.tcl. Timing repair against the trees follows in flow/repair.tcl.
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
@@ -269,6 +270,19 @@ foreach entry $sram_clocks {
     $iterm connect $net
     puts "$inst_name/$pin on its own buffer $name, towards the driver of [$leaf getName]"
 }
+
+# Clock-path slew: gates far from their net's driver, heavy tree nets, the bb_clk output buffer
+source [file dirname [info script]]/cts_slew.tcl
+set slew_roots {}
+foreach port {clk_core clk_rf clk_gnss} {
+    lappend slew_roots [[$block findBTerm $port] getNet]
+}
+estimate_parasitics -placement
+puts "Clock slew: [buffer_far_gates $slew_roots $cts_gate_slew $cts_gate_span $cts_root_buffer] gate buffers"
+estimate_parasitics -placement
+puts "Clock slew: [split_heavy_nets $slew_roots $cts_net_slew 4 $cts_many_loads $cts_cluster_buffer] buffers on heavy nets"
+estimate_parasitics -placement
+puts "Clock slew: [upsize_port_buffers bb_clk $cts_port_slew $cts_port_buffers] port buffers resized"
 global_connect
 
 # Legalize the tree's buffers

@@ -17,6 +17,15 @@ set cts_cluster_buffer BUFx12_ASAP7_75t_L
 set cts_buffer_distance 40
 # Widest spread of leaf buffers on one branch of a gated tree before the branches get another level
 set cts_branch_span 80
+
+# Clock-path slew after the trees (flow/cts_slew.tcl): bounds in ps at SS on the placement's estimated wires,
+# the span of a group of gates in um, and the number of buffer loads that splits a net whatever its estimate
+set cts_gate_slew 60
+set cts_gate_span 60
+set cts_net_slew 60
+set cts_many_loads 18
+set cts_port_slew 50
+set cts_port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Widest spread of registers on one leaf of a gated tree before its leaves get another level, in groups of 12
 set cts_leaf_span 80
 set cts_leaf_group 12

@@ -1,0 +1,207 @@
+# Maloja-PCE clock trees: clock-path slew, once the register trees are built and the gates and SRAM pins hung
+#
+# make check-clock-slew on run 11's final layout found 13 tree pins over the 60 ps clock-path limit at SS,
+# from three causes, each met here on the slow corner's estimated wires:
+#  - clock gates hung on one tree net far from its driver: the root net of clk_core reached five gates over
+#    120 x 45 um, and the three furthest, 66 to 93 um from the root buffer, had 75 to 78 ps at their CLK pins.
+#    They get a buffer of their own, midway between the net's driver and the gates, so that each wire is
+#    about half as long. That puts them one buffer later, towards the arrival their registers want.
+#  - tree nets that drive many buffers: 18 leaf buffers on one clk_core net, 12 buffers on one clk_rf net,
+#    63 to 67 ps at their inputs. Each such net's driver gets a twin on the same input net, and the twin takes
+#    the half of the loads that lies away from the driver, or, where that input net is a tree's root net,
+#    each half of the loads gets a buffer of its own.
+#  - the bb_clk output buffer, a BUFx2 driving the port's 10 fF, 67 ps at its output: it takes the next size.
+# Needs the procedures of flow/cts.tcl (tree_nets, iterm_location, distance) and of flow/route_settings.tcl.
+
+# Slew of a pin on the current parasitics (ps)
+proc iterm_slew {iterm} {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {![string is double -strict $slew]} {
+        return 0.0
+    }
+    return $slew
+}
+
+# Every net of each clock tree, gated trees included: from each root, through tree buffers and clock gates
+proc all_tree_nets {roots} {
+    set nets {}
+    set queue $roots
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue root]
+        foreach net [tree_nets $root] {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]
+                    && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set gclk [[$inst findITerm GCLK] getNet]
+                    if {$gclk ne "NULL"} {
+                        lappend queue $gclk
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Gates whose CLK pin is over the bound: each net's such gates, in groups that span at most span um, get one
+# buffer a group, midway between the net's driver and the group's centre. Returns the buffers added.
+proc buffer_far_gates {roots bound span master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set added 0
+    foreach net [all_tree_nets $roots] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set far {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "CLK" && [iterm_slew $iterm] > $bound} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        lassign [iterm_location $driver] driver_x driver_y
+        foreach group [cluster_by_span $far $span] {
+            set xs [lmap iterm $group { lindex [iterm_location $iterm] 0 }]
+            set ys [lmap iterm $group { lindex [iterm_location $iterm] 1 }]
+            set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+            set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+            set name clkbuf_gates_[incr added]_[$net getName]
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] [expr {round(($driver_y + $centre_y) / 2.0)}]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+            $branch setSigType CLOCK
+            foreach iterm $group {
+                puts [format "Clock slew: gate %s at %.1f ps on %s, moved to %s" [[$iterm getInst] getName] \
+                          [iterm_slew $iterm] [$net getName] $name]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+        }
+    }
+    return $added
+}
+
+# Halve a group of pins across its longer side until each part spans at most span um
+proc cluster_by_span {iterms span} {
+    if {[llength $iterms] < 2 || [span_um $iterms] <= $span} {
+        return [list $iterms]
+    }
+    set halves [bisect $iterms [expr {([llength $iterms] + 1) / 2}]]
+    return [concat [cluster_by_span [lindex $halves 0] $span] [cluster_by_span [lindex $halves 1] $span]]
+}
+
+# Tree nets that drive at least min_loads buffers with a load over the bound, or at least many_loads buffers:
+# the driver gets a twin on its input net, and the twin drives the half of the loads that lies away from the
+# driver; where the input net is a tree's root net, each half gets a buffer of its own. The count stands beside the bound since the estimate misses some: the clk_core net of 18 leaf
+# buffers that reached 67 ps on run 11's routed wires read under 50 ps on the placement's estimate.
+# Returns the buffers added.
+proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
+    set block [ord::get_db_block]
+    set group_master [[ord::get_db] findMaster $group_master_name]
+    set added 0
+    foreach net [all_tree_nets $roots] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads [tree_buffer_loads $net]
+        if {[llength $loads] < $min_loads} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [iterm_slew $iterm])}]
+            }
+        }
+        if {$worst <= $bound && [llength $loads] < $many_loads} {
+            continue
+        }
+        # The loads in two halves across the group's longer side; the twin takes the half whose centre lies
+        # further from the driver
+        lassign [bisect $loads [expr {([llength $loads] + 1) / 2}]] first second
+        set here [iterm_location $driver]
+        set centres {}
+        foreach half [list $first $second] {
+            set xs [lmap iterm $half { lindex [iterm_location $iterm] 0 }]
+            set ys [lmap iterm $half { lindex [iterm_location $iterm] 1 }]
+            lappend centres [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+                                 [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+        }
+        if {[distance [lindex $centres 0] $here] > [distance [lindex $centres 1] $here]} {
+            set moved $first
+            set centre [lindex $centres 0]
+        } else {
+            set moved $second
+            set centre [lindex $centres 1]
+        }
+        set inst [$driver getInst]
+        # The root net of a tree, whose buffer a port drives, takes no twin: on run 11's placement the clk_rf
+        # root's four buffers went from 67 to 80 ps with two twins, and each half gets a buffer of its own
+        set parent [[$inst findITerm A] getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL" && [llength [[[[$parent_driver getInst] findITerm A] getNet] getBTerms]]} {
+            foreach half [list $first $second] {
+                drive_group $net $half $group_master clkbuf_level_[incr added]
+            }
+            puts [format "Clock slew: %s drove %d buffers, worst input %.1f ps; split under two buffers" \
+                      [$net getName] [llength $loads] $worst]
+            continue
+        }
+        set name clkbuf_twin_[incr added]_[$inst getName]
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        $twin setLocation {*}$centre
+        $twin setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+        $branch setSigType CLOCK
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $branch
+        puts [format "Clock slew: %s drove %d buffers, worst input %.1f ps; %s takes %d of them" \
+                  [$net getName] [llength $loads] $worst $name [llength $moved]]
+    }
+    return $added
+}
+
+# The buffer that drives each named output port takes the next size up while its output is over the bound
+proc upsize_port_buffers {ports bound sizes} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach port $ports {
+        set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "output port $port has no driving cell"
+        }
+        set inst [$driver getInst]
+        set slew [iterm_slew $driver]
+        set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$slew <= $bound || $at < 0 || $at + 1 >= [llength $sizes]} {
+            continue
+        }
+        set bigger [lindex $sizes [expr {$at + 1}]]
+        puts [format "Clock slew: %s, the buffer of %s, at %.1f ps: %s to %s" [$inst getName] $port $slew \
+                  [[$inst getMaster] getName] $bigger]
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        incr changed
+    }
+    return $changed
+}
