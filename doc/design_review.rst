@@ -89,9 +89,9 @@ rows that name a routed run give the figures of run 10, the closing run.
      - The hold budget left out the macros' own 50 ps hold time.
      - minor
      - The budget counts it and carries about 2,000 hold buffers.
-     - fast-corner hold in the sign-off of run 11, after two hold ECO stages of delay buffers (87): 2
-       endpoints miss by up to 0.4 ps at FF, one of them a write-data input of ``u_fifos.u_dl_ram0``, whose
-       typical-only view makes the figure an estimate (run 10: 42 endpoints, -12.8 ps); open
+     - fast-corner hold in the sign-off of run 12, after two hold ECO stages of delay buffers (96): 5 scan
+       inputs miss by up to 0.63 ps at FF (run 11: 2 endpoints, -0.4 ps; run 10: 42, -12.8 ps); the hold ECO
+       read its margin as 0 ps, fixed after run 12 and not yet run; open
    * - R2-1
      - A 16-bit integer advance wraps at 65,536 samples, far below the delay to a LEO satellite, and the
        propagator never learns what L1 absorbed in its frame timing.

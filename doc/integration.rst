@@ -7,8 +7,8 @@ place it as one macro in the modem top, feed it ``clk_core`` and the two supplie
 that ``make views`` builds. The ports and their behaviour are specified in "Maloja-PCE interface"; this guide
 gives what you need to place, connect and time the block.
 
-Every figure below names the run that made it. Release 1.1 is the final database of run 11, run 10's routed
-database carried through the ECO stages, whose views ``make signoff`` built into ``build/views``. The views were developed on run 9, routed, and the
+Every figure below names the run that made it. Release 1.2 is the final database of run 12, built by ``make
+signoff`` from a fresh clone, which built its views into ``build/views``. The views were developed on run 9, routed, and the
 figures that name run 9 were not measured again; when you take the views of a later run, take its figures too.
 
 Outline and keep-out
@@ -61,15 +61,15 @@ count from, and the range is what you balance your own sinks against.
 ==========  ===================  ===================  ==================
 Clock       SS mean (range)      FF mean (range)      Limit (SS)
 ==========  ===================  ===================  ==================
-clk_core    295.7 (267.6-332.4)  191.7 (168.3-216.1)  350 ps insertion
-clk_div2    293.1 (261.9-318.3)  185.1 (163.3-205.4)  420 ps insertion
-clk_div4    304.7 (293.9-331.0)  194.5 (184.8-216.2)  420 ps insertion
-clk_rf      157.6 (143.4-179.0)  101.4 (88.8-118.8)
-clk_gnss    81.8 (79.5-84.7)     48.5 (45.9-51.9)
+clk_core    284.5 (262.6-319.1)  182.6 (164.7-206.8)  350 ps insertion
+clk_div2    304.2 (270.0-340.1)  191.0 (166.3-217.8)  420 ps insertion
+clk_div4    309.9 (298.3-333.4)  193.9 (184.5-213.5)  420 ps insertion
+clk_rf      168.2 (143.6-193.4)  105.6 (88.9-120.6)
+clk_gnss    82.5 (79.9-84.6)     49.1 (46.7-51.5)
 ==========  ===================  ===================  ==================
 
 Times are in ps: the late arrivals at the register and macro clock pins, with 5% OCV, from the clock-tree
-report of run 11 (``make check-clock-tree`` on its final database). Every figure is within
+report of run 12 (``make check-clock-tree`` on its final database). Every figure is within
 its limit at SS and at FF. The port budgets count from sign-off's mean register arrival, which takes the
 middle of the early and late arrivals and so lies a little below these means.
 The timing models also carry each clock's insertion as minimum and maximum clock-tree arcs, at each corner.
@@ -239,15 +239,15 @@ against +5011.3 ps and -5.5 ps in sign-off's shift run at SS, a difference that 
 What is not signed off
 ----------------------
 
-The block is not signed off. The whole sign-off of run 11's final database ended in SIGNOFF FAIL with 26 checks passed and
-only ``slack`` failed (run 11).
-These misses remain:
+The block is not signed off. The whole sign-off of run 12's final database ended in SIGNOFF FAIL with 25 checks
+passed, ``electrical`` failed and ``slack`` open (run 12). These misses remain:
 
-* hold at FF, -0.4 ps on 2 endpoints in both modes: a write-data input of ``u_fifos.u_dl_ram0`` (an estimate,
-  on the SRAM's typical-only view) and ``u_uplink.u_packer.ul_wr_data[16]``; hold at TT and SS and setup at
-  every corner are met
-* clock-tree slew against the constraints' 60 ps on 13 pins at SS, 10 at FF (sign-off's clock-pin check
-  passes)
+* hold at FF, -0.63 ps on 5 scan inputs in both modes (``u_orbit.u_engine.words[116]`` the worst); hold at
+  TT and SS and setup at every corner are met
+* data slew at FF, 331.1 ps against 320 ps on the 14 loads of one net (``net16187``, a BUFx10 driving 50
+  inputs); within the limit at SS and TT
+* clock-tree slew against the constraints' 60 ps on 4 pins at SS (62.3 ps), 1 at FF (sign-off's clock-pin
+  check passes)
 
-The views of run 11 were made from that same database. They have not been read by a chip-top flow, and the timing
+The views of run 12 were made from that same database. They have not been read by a chip-top flow, and the timing
 models have not been compared with the flat netlist in a top-level session.

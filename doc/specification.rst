@@ -166,6 +166,14 @@ reaches its registers when clk_core reaches its own:
 5. Each SRAM clock pin gets a buffer of its own midway between the pin and the nearest leaf buffer of its clock,
    driven from the net that drives that leaf buffer, so that it sits at the leaves' depth, instead of a separate
    macro tree that the tree builder would clock ahead of the registers.
+6. Three steps hold the clock-path slew (``flow/cts_slew.tcl``), each judged at SS on the placement's estimated
+   wires. Gates whose clock pin reads over 60 ps get a BUFx16f for each group spanning at most 60 um, midway
+   between the net's driver and the group: on the clk_core root net the configuration and orbit gates lay 66
+   to 93 um from the root buffer and reached 75 to 78 ps on run 11's routed wires. A tree net that drives 18
+   or more buffers, or any buffer at over 60 ps, is split in two halves across its longer side: the far half
+   gets a twin of the driver on the same input net, or, below a tree's root net, each half gets a BUFx12 of
+   its own, since twins there overloaded the root. The ``bb_clk`` output buffer takes the next size while its
+   output reads over 50 ps (a BUFx2 driving the port's 10 fF reached 67 ps).
 
 The constraints are read again once the trees are built, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired against the trees at SS and FF.
