@@ -30,10 +30,14 @@ set delay_master BUFx2_ASAP7_75t_L
 set setup_room 150.0
 # Names of the register and macro pins whose hold slack is under a bound
 # The paths that the timer returns are freed by the next query, so their pins are read before any other.
+# The bound is in seconds, as the timer's slacks are; find_timing_paths takes its -slack_max in the
+# libraries' unit, ps. Given seconds, it read every bound as 0 ps: in run 12 the second hold ECO saw 15
+# register pins under its "5 ps" margin, all of them under 0, where 396 were under 5 ps, and scan inputs at
+# +0.1 to +0.7 ps fell under 0 once its routing had moved the wires around them.
 proc hold_endpoints {bound} {
     set names {}
-    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $bound] {
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max [expr {1e12 * $bound}]] {
         set pin [$path pin]
         if {![$pin is_top_level_port]} {
             lappend names [get_full_name $pin]
