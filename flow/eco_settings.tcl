@@ -131,3 +131,62 @@ proc route_again {block names drc_report} {
     }
     return 1
 }
+
+# Data slew limit of the libraries' pins (ps), which sign-off holds at every corner; the ECO buffers loads over
+# eco_slew_fraction of it at SS, since the same wires read up to 6% slower at FF (run 12: 318 and 331 ps)
+set eco_slew_limit 320.0
+set eco_slew_fraction 0.9
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+set eco_slew_span 10.0
+
+# Buffer the far loads of each signal net whose wire, as extracted, brings a load's slew above a fraction of
+# the data slew limit. Repair's slew step judges a net by the estimate it made at placement: in run 12 a
+# BUFx10 from placement repair (net16187) drove 49 loads 20 to 35 um away over 3.9 kOhm of routed wire, and
+# read 318 ps at SS and 331 ps at FF at its far loads (limit 320 ps) while the ECO's slew repair passed it.
+# Each such net gets one buffer at the middle of its loads over the bound, which then hang on it, so that the
+# long wire carries one input in place of theirs. Clock nets are the tree's and are left alone; nets shorter
+# than min_span_um are not read. Returns the number of buffers.
+proc buffer_slow_wires {block limit_ps fraction buffer_cell min_span_um} {
+    set units [$block getDbUnitsPerMicron]
+    # The pins' slew property is in the libraries' unit, ps
+    set bound [expr {$limit_ps * $fraction}]
+    set count 0
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getITerms]] < 2} {
+            continue
+        }
+        set box [$db_net getTermBBox]
+        if {[$box dx] + [$box dy] < $min_span_um * $units} {
+            continue
+        }
+        set slow {}
+        set xs {}
+        set ys {}
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {![llength $loads] || [llength [get_property [lindex $loads 0] clocks]]} {
+            continue
+        }
+        foreach pin $loads {
+            if {[get_property $pin slew_max] <= $bound} {
+                continue
+            }
+            lappend slow $pin
+            set inst_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+            lappend xs [expr {0.5 * ([$inst_box xMin] + [$inst_box xMax]) / $units}]
+            lappend ys [expr {0.5 * ([$inst_box yMin] + [$inst_box yMax]) / $units}]
+        }
+        if {![llength $slow]} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        puts [format "ECO: %s: %d loads over %.0f ps, buffered at (%.1f, %.1f) um" [get_full_name $net] [llength $slow] \
+                  $bound $x $y]
+        # Without -buffer_name the command crashes while naming the buffer
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $slow -location [list $x $y] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+        incr count
+    }
+    return $count
+}
