@@ -15,4 +15,9 @@ rename repair_design repair_design_unused
 proc repair_design {args} {
     puts "ECO: slew and capacitance are left to the first ECO"
 }
+# The first ECO's step that buffers the far loads of slow extracted wires (buffer_slow_wires) stays out too
+rename insert_buffer insert_buffer_unused
+proc insert_buffer {args} {
+    puts "ECO: no buffer in the sizing ECO; slow wires are left to the first ECO"
+}
 source [file dirname [info script]]/eco.tcl
