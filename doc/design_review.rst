@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by readers who had no part in it, by working concrete cases
-through it. A second review added cases R2-1 to R2-6. Each finding below was fixed in the plan and the
+The plan's review against the requirements worked concrete cases through it; a second review added cases
+R2-1 to R2-6. Each finding below was fixed in the plan and the
 specification. The last column names the testbench run (``+test=NAME``), script or sign-off check that covers
 it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. The
-rows that name a routed run give the figures of run 10, the closing run.
+rows that name a routed run give the figures of the run that they name; DR-13 gives those of run 13, whose
+final database is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +90,9 @@ rows that name a routed run give the figures of run 10, the closing run.
      - The hold budget left out the macros' own 50 ps hold time.
      - minor
      - The budget counts it and carries about 2,000 hold buffers.
-     - fast-corner hold in the sign-off of run 12, after two hold ECO stages of delay buffers (96): 5 scan
-       inputs miss by up to 0.63 ps at FF (run 11: 2 endpoints, -0.4 ps; run 10: 42, -12.8 ps); the hold ECO
-       read its margin as 0 ps, fixed after run 12 and not yet run; open
+     - fast-corner hold in the sign-off of run 13, after two hold ECO stages of delay buffers (490): +2.15 ps
+       at FF, met at every corner in both modes (run 12: 5 scan inputs, -0.63 ps, with the ECO reading its
+       margin as 0 ps; run 10: 42 endpoints, -12.8 ps); closed
    * - R2-1
      - A 16-bit integer advance wraps at 65,536 samples, far below the delay to a LEO satellite, and the
        propagator never learns what L1 absorbed in its frame timing.

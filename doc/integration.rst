@@ -7,8 +7,9 @@ place it as one macro in the modem top, feed it ``clk_core`` and the two supplie
 that ``make views`` builds. The ports and their behaviour are specified in "Maloja-PCE interface"; this guide
 gives what you need to place, connect and time the block.
 
-Every figure below names the run that made it. Release 1.2 is the final database of run 12, built by ``make
-signoff`` from a fresh clone, which built its views into ``build/views``. The views were developed on run 9, routed, and the
+Every figure below names the run that made it. Release 1.3 is the final database of run 13, run 12's routed
+database carried through the ECO stages again and signed off (SIGNOFF PASS), whose ``make signoff`` built
+its views into ``build/views``. The views were developed on run 9, routed, and the
 figures that name run 9 were not measured again; when you take the views of a later run, take its figures too.
 
 Outline and keep-out
@@ -61,15 +62,15 @@ count from, and the range is what you balance your own sinks against.
 ==========  ===================  ===================  ==================
 Clock       SS mean (range)      FF mean (range)      Limit (SS)
 ==========  ===================  ===================  ==================
-clk_core    284.5 (262.6-319.1)  182.6 (164.7-206.8)  350 ps insertion
-clk_div2    304.2 (270.0-340.1)  191.0 (166.3-217.8)  420 ps insertion
-clk_div4    309.9 (298.3-333.4)  193.9 (184.5-213.5)  420 ps insertion
-clk_rf      168.2 (143.6-193.4)  105.6 (88.9-120.6)
-clk_gnss    82.5 (79.9-84.6)     49.1 (46.7-51.5)
+clk_core    284.2 (262.5-318.6)  182.4 (164.8-208.4)  350 ps insertion
+clk_div2    302.6 (269.9-336.4)  189.8 (166.3-215.0)  420 ps insertion
+clk_div4    309.0 (298.4-332.7)  193.2 (183.7-213.0)  420 ps insertion
+clk_rf      167.9 (143.7-193.2)  105.4 (89.2-120.5)
+clk_gnss    82.7 (80.2-85.1)     49.3 (46.5-52.0)
 ==========  ===================  ===================  ==================
 
 Times are in ps: the late arrivals at the register and macro clock pins, with 5% OCV, from the clock-tree
-report of run 12 (``make check-clock-tree`` on its final database). Every figure is within
+report of run 13 (``make check-clock-tree`` on its final database). Every figure is within
 its limit at SS and at FF. The port budgets count from sign-off's mean register arrival, which takes the
 middle of the early and late arrivals and so lies a little below these means.
 The timing models also carry each clock's insertion as minimum and maximum clock-tree arcs, at each corner.
@@ -236,18 +237,13 @@ clock pin. Both sessions read a worst setup slack of +25.19 ps and a worst hold 
 figures of sign-off's functional run at SS. The shift file reads +5294.91 ps and -9.14 ps in both sessions,
 against +5011.3 ps and -5.5 ps in sign-off's shift run at SS, a difference that has not been traced.
 
-What is not signed off
-----------------------
+What is signed off, and what is open
+------------------------------------
 
-The block is not signed off. The whole sign-off of run 12's final database ended in SIGNOFF FAIL with 25 checks
-passed, ``electrical`` failed and ``slack`` open (run 12). These misses remain:
+The whole sign-off of run 13's final database ended in SIGNOFF PASS with 27 checks passed: setup +5.0 ps at
+SS, hold +2.15 ps at FF, data slew 286.0 ps at most (limit 320), in both modes (run 13). One project check
+misses: the clock-tree slew against the constraints' 60 ps, on 3 pins at SS (60.8 ps, the inputs of clk_rf
+leaf buffers), none at FF; sign-off's clock-pin check passes.
 
-* hold at FF, -0.63 ps on 5 scan inputs in both modes (``u_orbit.u_engine.words[116]`` the worst); hold at
-  TT and SS and setup at every corner are met
-* data slew at FF, 331.1 ps against 320 ps on the 14 loads of one net (``net16187``, a BUFx10 driving 50
-  inputs); within the limit at SS and TT
-* clock-tree slew against the constraints' 60 ps on 4 pins at SS (62.3 ps), 1 at FF (sign-off's clock-pin
-  check passes)
-
-The views of run 12 were made from that same database. They have not been read by a chip-top flow, and the timing
+The views of run 13 were made from that same database. They have not been read by a chip-top flow, and the timing
 models have not been compared with the flat netlist in a top-level session.
