@@ -173,7 +173,9 @@ Not done
 --------
 
 - Clock-tree slew against the constraints' 60 ps: 3 pins at SS (60.8 ps) after three tree changes (the
-  project's own check; sign-off's clock-pin check passes).
+  project's own check; sign-off's clock-pin check passes). The three are leaf buffers on one clk_rf level
+  net, ``clknet_2_0_0_clk_rf``: a BUFx16f drives nine BUFx12 inputs over 22 x 38 um, under both bounds at
+  which the slew step splits a tree net (18 loads, 60 ps on the tree stage's wire estimate).
 - The slow-wire step puts a BUFx4 on every net it finds, whatever the load; a buffer sized to its load would
   have cost the ``scan_en`` paths less.
 - The flow reaches detailed routing with ``scan_en`` paths short of setup; only the ECOs close them.
