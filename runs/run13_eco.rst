@@ -163,9 +163,13 @@ Release
 -------
 
 ``signoff run signoff/maloja_pce.toml -j 4 --release`` ran on the same final database beside the sign-off, at a
-lower priority (``build/signoff-release``). When the release commit was made it had ended 15 checks (size, structure, design, placement, equiv, bench,
-grid, coverage, crossings, lvs, power, parasitics, electrical, slack, corners), all passed; the rest were
-still running. The hand-off views were built by the same ``make
+lower priority (``build/signoff-release``). It ended after the release commit, in 86 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS maloja_pce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+(record passes there, since the sign-off had already written ``runs/signoff.csv``). The hand-off views were built by the same ``make
 signoff`` into ``build/views`` (10 views; each mode's SDC reads back with the same slacks). Release 1.3 is
 this run's final database.
 

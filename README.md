@@ -108,7 +108,7 @@ Release 1.3 is this commit's README and the final database of run 13, signed off
 SIGNOFF PASS with 27 checks passed. Its stages up to detailed routing are run 12's, built from a fresh clone
 at flow commit b513864; the ECO stages ran at 872b688 and 6998ae3, and the sign-off at f7ca63b (later
 commits change documents and the wording of pending rows only). `signoff run signoff/maloja_pce.toml --release` on the same database (run
-13, `build/signoff-release`) is recorded in `runs/run13_eco.rst`.
+13, `build/signoff-release`) ended in SIGNOFF PASS with 28 checks passed (`runs/run13_eco.rst`).
 
 Release 1.2 was the final database of run 12 (SIGNOFF FAIL: hold at FF -0.63 ps, data slew at FF 331.1 ps).
 Release 1.1 was the final database of run 11, run 10's routed database carried through the ECO stages in
