@@ -16,19 +16,21 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **signed off**: the sign-off of run 13's final database ended in SIGNOFF PASS with 27 checks
-passed (`make signoff` in run 12's fresh clone, `build/` on an empty cache folder). Setup is met at every
-corner (+5.0 ps at SS), hold at every corner (+2.15 ps at FF), and data slew, LVS, DRC, routing, IR drop,
-clocks, rtl, bench, coverage and mutants pass. One project check still misses: the clock-tree slew against
-the constraints' 60 ps, on 3 pins at SS (60.8 ps), after three tree changes; sign-off's clock-pin check
+The design is **not signed off** by the specification's definition. The sign-off command passed on run 13's
+final database (SIGNOFF PASS with 27 checks passed, `make signoff` in run 12's fresh clone, `build/` on an
+empty cache folder): setup is met at every corner (+5.0 ps at SS), hold at every corner (+2.15 ps at FF), and
+data slew, LVS, DRC, routing, IR drop, clocks, rtl, bench, coverage and mutants pass. One project check
+fails: the clock-tree slew check (`make check-clock-slew`) against the constraints' 60 ps, on 3 pins at SS
+(60.8 ps) after three tree changes, so `make signoff` ends with an error; sign-off's own clock-pin check
 passes.
 
-Release 1.3 is the final database of run 13. Run 13 is run 12's routed database (flow commit b513864 up to
-detailed routing, the same content keys) carried through the ECO stages again at flow commits 872b688 and
-6998ae3, with two fixes: the hold ECO reads its margin in ps, the timer's unit (it had read every margin as
-0 ps), and the first ECO stage buffers the far loads of every net whose extracted wire takes a load over 90%
-of the 320 ps slew limit, which the stage's slew repair could not see. Every item that stays open is in
-`signoff/pending` with its figure and cause (`runs/run13_eco.rst`).
+Release 1.3 is the final database of run 13. Its stages up to detailed routing are run 12's: run 13 took run
+12's routed database (flow commit b513864 up to detailed routing, the same content keys, built in run 12's
+clone) and carried it through the ECO stages again at flow commits 872b688 and 6998ae3, with two fixes: the
+hold ECO reads its margin in ps, the timer's unit (it had read every margin as 0 ps), and the first ECO stage
+buffers the far loads of every net whose extracted wire takes a load over 90% of the 320 ps slew limit, which
+the stage's slew repair could not see. Every item that stays open is in `signoff/pending` with its figure
+and cause (`runs/run13_eco.rst`).
 
 ## Targets and results
 
@@ -104,8 +106,8 @@ without access point and the stage routed again; fill, GDS and sign-off took an 
 
 ## Release
 
-Release 1.3 is this commit's README and the final database of run 13, signed off: `make signoff` ended in
-SIGNOFF PASS with 27 checks passed. Its stages up to detailed routing are run 12's, built from a fresh clone
+Release 1.3 is the final database of run 13. It is not signed off: `make signoff` gave SIGNOFF PASS with 27
+checks passed, but the project's clock-tree slew check fails (3 pins at SS, 60.8 ps). Its stages up to detailed routing are run 12's, built from a fresh clone
 at flow commit b513864; the ECO stages ran at 872b688 and 6998ae3, and the sign-off at f7ca63b (later
 commits change documents and the wording of pending rows only). `signoff run signoff/maloja_pce.toml --release` on the same database (run
 13, `build/signoff-release`) ended in SIGNOFF PASS with 28 checks passed (`runs/run13_eco.rst`).
