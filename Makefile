@@ -26,7 +26,6 @@ unit-tests:
 	for unit in control sample_fifos orbit ul_corrector dl_tracker; do sh tests/unit/$$unit/run.sh || exit 1; done
 
 include flow/flow.mk
-include flow/eco_setup.mk
 include flow/eco_hold.mk
 include flow/eco_open.mk
 include flow/views.mk

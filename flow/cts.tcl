@@ -1,7 +1,4 @@
-# Maloja-PCE clock trees, second part: the register trees of clk_core, clk_rf and clk_gnss,
-# the clock gates hung on the clk_core tree where their registers meet the clk_core mean,
-# each SRAM clock pin on a buffer of its own at the leaves' depth, and the clock-path slew steps of
-# flow/cts_slew.tcl. Timing repair against the trees follows in flow/repair.tcl.
+# Maloja-PCE register clock trees
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)

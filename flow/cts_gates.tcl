@@ -1,7 +1,4 @@
-# Maloja-PCE clock trees, first part: the trees below the clock gates
-#
-# The tree builder runs once in a session, so the trees below the gates are built here
-# and the register trees of the clock ports in flow/cts.tcl.
+# Maloja-PCE clock trees below the gates
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)

@@ -1,17 +1,4 @@
-# Maloja-PCE clock trees: clock-path slew, once the register trees are built and the gates and SRAM pins hung
-#
-# make check-clock-slew on run 11's final layout found 13 tree pins over the 60 ps clock-path limit at SS,
-# from three causes, each met here on the slow corner's estimated wires:
-#  - clock gates hung on one tree net far from its driver: the root net of clk_core reached five gates over
-#    120 x 45 um, and the three furthest, 66 to 93 um from the root buffer, had 75 to 78 ps at their CLK pins.
-#    They get a buffer of their own, midway between the net's driver and the gates, so that each wire is
-#    about half as long. That puts them one buffer later, towards the arrival their registers want.
-#  - tree nets that drive many buffers: 18 leaf buffers on one clk_core net, 12 buffers on one clk_rf net,
-#    63 to 67 ps at their inputs. Each such net's driver gets a twin on the same input net, and the twin takes
-#    the half of the loads that lies away from the driver, or, where that input net is a tree's root net,
-#    each half of the loads gets a buffer of its own.
-#  - the bb_clk output buffer, a BUFx2 driving the port's 10 fF, 67 ps at its output: it takes the next size.
-# Needs the procedures of flow/cts.tcl (tree_nets, iterm_location, distance) and of flow/route_settings.tcl.
+# Maloja-PCE clock-path slew steps
 
 # Slew of a pin on the current parasitics (ps)
 proc iterm_slew {iterm} {

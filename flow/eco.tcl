@@ -1,16 +1,16 @@
-# Maloja-PCE ECO on the routed database: repair the violations that extraction shows
-#
+# Maloja-PCE ECO steps on the routed database
+
+source [file dirname [info script]]/eco_settings.tcl
+set build $::env(FLOW_BUILD)
+
 # ECO_STEP selects one step, each in a session of its own:
 #   extract  ECO_IN -> ECO_SPEF: parasitics of the routed wires. Extraction drops the router's patches
 #            from the database in memory, so this session writes no database.
 #   repair   ECO_IN + ECO_SPEF -> ECO_OUT at ECO_CORNER: hold at fast; slew, capacitance and setup at slow.
 #            Where nothing needs repair the database is copied unchanged; otherwise the repairs are placed
-#            with every other cell held, and only the nets whose pins changed, and those of the cells
-#            beside the changes, are routed again.
+#            with every other cell held, and only the nets whose pins changed and those of new, resized
+#            or moved cells are routed again.
 #   report   ECO_IN + ECO_SPEF: timing at ECO_CORNER into ECO_REPORT.
-
-source [file dirname [info script]]/eco_settings.tcl
-set build $::env(FLOW_BUILD)
 set step $::env(ECO_STEP)
 set in $build/$::env(ECO_IN)
 set spef $build/$::env(ECO_SPEF)
@@ -62,7 +62,7 @@ if {$kind eq "setup"} {
     # reached 360 ps at SS on the extracted wires, against the 320 ps limit. repair_design reads no wire of
     # its own here (EST-0027) and passed a net whose extracted wire took its far loads to 318 ps at SS and
     # 331 ps at FF in run 12; those loads are buffered from the extraction first.
-    buffer_slow_wires $block $eco_slew_limit $eco_slew_fraction $eco_slew_buffer $eco_slew_span
+    buffer_slow_wires $block $eco_slew_limit $eco_slew_fraction $eco_slew_span
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     repair_timing -setup -setup_margin 5 -max_utilization $max_utilization -skip_buffer_removal
 } else {
@@ -70,8 +70,9 @@ if {$kind eq "setup"} {
 }
 legalize_changed $block $places_before
 
-# Route again every net whose pins changed, and every net of a new, resized or moved cell and of the cells
-# beside it, whose pins the change can shut off
+# Route again every net whose pins changed, and every net of a new, resized or moved cell
+# Nets of the cells beside a change are left to the router's own repair, and to the next attempt where a pin
+# has no access point: taking their wires off too routed 30,607 nets again for 332 buffers (run 13).
 set after [net_pins $block]
 set stale {}
 dict for {name pins} $after {
@@ -90,7 +91,7 @@ if {![llength $moved] && ![llength $stale]} {
     file copy -force $in $out
     exit
 }
-lappend stale {*}[nets_near $block $moved 2.0]
+lappend stale {*}[cell_nets $moved]
 puts "ECO at $corner: [llength $moved] cells new, resized or moved"
 # If detailed routing stops, keep the database as it came in
 if {![route_again $block $stale $build/[file rootname $::env(ECO_OUT)]_drc.rpt]} {

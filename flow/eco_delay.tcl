@@ -119,9 +119,8 @@ foreach buffer $buffers {
 }
 legalize_changed $block $places_before
 
-# Route again the new buffers' nets and the nets of the cells beside them; if detailed routing stops, keep
-# the database as it came in
-if {![route_again $block [nets_near $block $buffers 2.0] $build/9_eco_delay_drc.rpt]} {
+# Route again the new buffers' nets; if detailed routing stops, keep the database as it came in
+if {![route_again $block [cell_nets $buffers] $build/9_eco_delay_drc.rpt]} {
     puts "Hold ECO: ABANDONED, detailed routing stopped; 9_eco_delay.odb is the unchanged 9_eco.odb"
     file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit

@@ -1,11 +1,14 @@
-# Maloja-PCE ECO stage: route the signal nets that have no wires (flow/eco_open.tcl), after the hold ECO
+# Maloja-PCE ECO stage: route the signal nets that have no wires (flow/eco_open.tcl), then fill and GDS
 
 ECO_OPEN_KEY := $(call flow_key,$(ECO_HOLD_KEY),flow/eco_open.mk flow/eco_open.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl)
+FINAL_KEY := $(call flow_key,$(ECO_OPEN_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 $(if $(wildcard $(FLOW_BUILD)/9_eco_open.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_open.*))
+$(if $(wildcard $(FLOW_BUILD)/final.gds),,$(shell rm -f $(FLOW_STAMPS)/final.*))
 
-.PHONY: eco_open
+.PHONY: eco_open final
 eco_open: $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY)
+final: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY): | $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY)
 	@echo "eco_open: key $(ECO_OPEN_KEY)"
@@ -16,5 +19,10 @@ $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY): | $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KE
 	$(call eco_step,report,9_eco_open.odb,9_eco_open.spef,fast,,9_eco_open_fast.rpt)
 	touch $@
 
-# The final database is built from this stage's result
+# Fill and the final database in OpenROAD, then the GDS in KLayout
 $(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY)
+	rm -f $(FLOW_BUILD)/final.gds
+	$(call flow_stage,final,$(FINAL_KEY))
+	rm -f $(FLOW_STAMPS)/final.*
+	sh flow/gds.sh $(FLOW_BUILD)
+	touch $(FLOW_STAMPS)/final.$(FINAL_KEY)

@@ -1,11 +1,4 @@
-# Maloja-PCE ECO: route every signal net that has no wires
-#
-# A net made before the incremental global route starts gets no route guides, and detailed routing passes it
-# by without a message: in run 11 the hold ECO made its buffers' output nets so, and 18 of them reached
-# sign-off unrouted (its lvs check: "18 of 142164 nets open"). The hold ECO now starts the incremental route
-# first; this step stays as a guard. It finds every net of two or more connections that has no wires, makes
-# each anew once the incremental global route has started, and routes them; with none, it copies its input.
-# It stops with an error if any such net is still without wires afterwards.
+# Maloja-PCE ECO: route the nets without wires
 
 source [file dirname [info script]]/eco_settings.tcl
 set build $::env(FLOW_BUILD)
@@ -30,6 +23,7 @@ proc unrouted_nets {block} {
     return $names
 }
 
+# Find the nets without wires: the router passes a net that has no route guides by without a message
 set open [unrouted_nets $block]
 puts "ECO: [llength $open] signal nets without wires"
 if {![llength $open]} {

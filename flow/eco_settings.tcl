@@ -45,40 +45,14 @@ proc legalize_changed {block places_before} {
     }
 }
 
-# Names of the signal nets of every cell within reach (um) of the given cells, whose pins a change there
-# can shut off
-proc nets_near {block insts reach_um} {
-    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-    set bucket_size [expr {10 * [$block getDbUnitsPerMicron]}]
-    set buckets {}
-    foreach other [$block getInsts] {
-        set box [$other getBBox]
-        dict lappend buckets "[expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]" $other
-    }
+# Names of the signal nets of the given cells
+proc cell_nets {insts} {
     set names {}
     foreach inst $insts {
-        set box [$inst getBBox]
-        set column [expr {[$box xMin] / $bucket_size}]
-        set row [expr {[$box yMin] / $bucket_size}]
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
-                set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-                if {![dict exists $buckets $key]} {
-                    continue
-                }
-                foreach other [dict get $buckets $key] {
-                    set near [$other getBBox]
-                    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-                        || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-                        continue
-                    }
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set names [$net getName] 1
-                        }
-                    }
-                }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] 1
             }
         }
     }
@@ -136,17 +110,22 @@ proc route_again {block names drc_report} {
 # eco_slew_fraction of it at SS, since the same wires read up to 6% slower at FF (run 12: 318 and 331 ps)
 set eco_slew_limit 320.0
 set eco_slew_fraction 0.9
-set eco_slew_buffer BUFx4_ASAP7_75t_L
 set eco_slew_span 10.0
+# Buffer sizes by drive strength, and the load that each unit of drive takes (fF): a fixed BUFx4 on 34
+# scan_en loads took 135 ps at SS (run 13)
+set eco_slew_buffers {2 BUFx2_ASAP7_75t_L 4 BUFx4_ASAP7_75t_L 6 BUFx6f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 12 BUFx12_ASAP7_75t_L}
+set eco_slew_load_per_drive 3.0
+set eco_wire_capacitance 0.2
 
 # Buffer the far loads of each signal net whose wire, as extracted, brings a load's slew above a fraction of
 # the data slew limit. Repair's slew step judges a net by the estimate it made at placement: in run 12 a
 # BUFx10 from placement repair (net16187) drove 49 loads 20 to 35 um away over 3.9 kOhm of routed wire, and
 # read 318 ps at SS and 331 ps at FF at its far loads (limit 320 ps) while the ECO's slew repair passed it.
 # Each such net gets one buffer at the middle of its loads over the bound, which then hang on it, so that the
-# long wire carries one input in place of theirs. Clock nets are the tree's and are left alone; nets shorter
-# than min_span_um are not read. Returns the number of buffers.
-proc buffer_slow_wires {block limit_ps fraction buffer_cell min_span_um} {
+# long wire carries one input in place of theirs. The buffer is the smallest whose drive takes the loads'
+# pins and the wire across them. Clock nets are the tree's and are left alone; nets shorter than min_span_um
+# are not read. Returns the number of buffers.
+proc buffer_slow_wires {block limit_ps fraction min_span_um} {
     set units [$block getDbUnitsPerMicron]
     # The pins' slew property is in the libraries' unit, ps
     set bound [expr {$limit_ps * $fraction}]
@@ -181,12 +160,32 @@ proc buffer_slow_wires {block limit_ps fraction buffer_cell min_span_um} {
         }
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        puts [format "ECO: %s: %d loads over %.0f ps, buffered at (%.1f, %.1f) um" [get_full_name $net] [llength $slow] \
-                  $bound $x $y]
+        set load [slow_load $slow $xs $ys]
+        set buffer_cell [lindex $::eco_slew_buffers end]
+        foreach {drive cell} $::eco_slew_buffers {
+            if {$drive * $::eco_slew_load_per_drive >= $load} {
+                set buffer_cell $cell
+                break
+            }
+        }
+        puts [format "ECO: %s: %d loads over %.0f ps, %.1f fF, %s at (%.1f, %.1f) um" [get_full_name $net] \
+                  [llength $slow] $bound $load $buffer_cell $x $y]
         # Without -buffer_name the command crashes while naming the buffer
         insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $slow -location [list $x $y] \
             -buffer_name eco_slew_buffer -net_name eco_slew_net
         incr count
     }
     return $count
+}
+
+# Pin capacitance of the loads (fF) and the wire across them, half the perimeter of their box
+proc slow_load {pins xs ys} {
+    set load 0.0
+    foreach pin $pins {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set load [expr {$load + [get_property [lindex [get_lib_pins */$cell/[get_property $pin lib_pin_name]] 0] capacitance]}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                    - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$load + $::eco_wire_capacitance * $span}]
 }

@@ -1,22 +1,28 @@
-# Maloja-PCE scan-enable distribution (a stage outside the flow's chain; see flow/flow.mk)
-#
-# scan_en reaches every scan flop's SE pin and the clock gates' test enables, about 18,000 pins, and in
-# functional mode it is timed against clk_core with 40% of the period outside. Repair buffers such a net
-# as a chain (nine stages of up to 157 ps in run 7). This stage replaces that with a balanced tree:
-# the loads are split by location into clusters of at most fanout_leaf pins, each on its own buffer at
-# the cluster's centre, and those buffers again into clusters of at most fanout_branch, up to the port
-# buffer. The tree's nets route on the clock layers and are held from later repair.
+# Maloja-PCE scan-enable tree
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 
 set ::clock_tree_built 1
-open_stage $build/6_cts.odb slow
+open_stage $build/6_cts_tree.odb slow
 set block [ord::get_db_block]
-estimate_parasitics -placement
 set units [$block getDbUnitsPerMicron]
+set fanout_port scan_en
+estimate_parasitics -placement
 
-# The port buffer, and every buffer below it
+# Report the worst scan_en path
+proc report_fanout_port {port} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        error "$port: no timed path"
+    }
+    puts [format "%s: worst setup slack %.1f ps at SS" $port [expr {1e12 * [[lindex $paths 0] slack]}]]
+}
+report_fanout_port $fanout_port
+
+# Take out every buffer below the port buffer
+# Placement's repair_design buffers the net for slew and fanout alone, as a chain with no regard to where the
+# loads lie; its stages took up to 157 ps each at SS.
 set port_net [[$block findBTerm $fanout_port] getNet]
 set port_buffer ""
 foreach iterm [$port_net getITerms] {
@@ -27,12 +33,10 @@ foreach iterm [$port_net getITerms] {
 if {$port_buffer eq ""} {
     error "$fanout_port has no port buffer"
 }
-set root_net [[$port_buffer findITerm Y] getNet]
 set below {}
-set queue [list $root_net]
+set queue [list [[$port_buffer findITerm Y] getNet]]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+    set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -45,30 +49,49 @@ puts "$fanout_port: [llength $below] buffers below the port buffer [$port_buffer
 if {[llength $below]} {
     remove_buffers {*}$below
 }
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set root_net [[$port_buffer findITerm Y] getNet]
 
-# Split a list of {x y pin} into clusters of at most size, halving the longer side each time
-proc split_clusters {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
+# Split {x y pin} items across the longer side until each part has at most size items within span um
+proc split_clusters {items size span} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $items] <= $size && $width + $height <= $span * $units} {
+        return [list $items]
+    }
     set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -real -index $axis $items]
-    # Cut at a multiple of size, so that the clusters come out full
+    set sorted [lsort -integer -index $axis $items]
+    # Cut at a multiple of size where the count binds, so that the clusters come out full
     set groups [expr {([llength $items] + $size - 1) / $size}]
-    set cut [expr {(($groups + 1) / 2) * $size}]
-    return [concat [split_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-                   [split_clusters [lrange $sorted $cut end] $size]]
+    set cut [expr {$groups > 1 ? (($groups + 1) / 2) * $size : [llength $items] / 2}]
+    return [concat [split_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                   [split_clusters [lrange $sorted $cut end] $size $span]]
 }
 proc pin_item {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc centre {items} {
+    set count [llength $items]
+    return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]]
+}
 
+# Build the tree from the loads up
+# Leaves hold up to fanout_leaf pins within fanout_leaf_span um, and each level above groups up to
+# fanout_branch buffers within fanout_branch_span um, until the port buffer drives few enough.
+set fanout_leaf 24
+set fanout_leaf_span 20
+set fanout_leaf_buffer BUFx12_ASAP7_75t_L
+set fanout_branch 6
+set fanout_branch_span 60
+set fanout_buffer BUFx12_ASAP7_75t_L
 set items {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -78,34 +101,76 @@ foreach iterm [$root_net getITerms] {
 puts "$fanout_port: [llength $items] loads"
 set level 0
 set size $fanout_leaf
+set span $fanout_leaf_span
+set master $fanout_leaf_buffer
 set total 0
-while {[llength $items] > $fanout_branch} {
+set tree_buffers {}
+while {[llength $items] > $fanout_branch || [llength [split_clusters $items $fanout_branch $fanout_branch_span]] > 1} {
     set next {}
-    foreach cluster [split_clusters $items $size] {
-        set pins [lmap item $cluster {set iterm [lindex $item 2]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]) / $units}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]) / $units}]
+    foreach cluster [split_clusters $items $size $span] {
+        lassign [centre $cluster] x y
         set name ${fanout_port}_tree_${level}_[incr total]
-        insert_buffer -buffer_cell $fanout_buffer -net [$root_net getName] -load_pins $pins \
-            -location [list $x $y] -buffer_name $name -net_name ${name}_net
-        # The new buffer drives the cluster's pins; it keeps the name given, with a number added where needed
+        insert_buffer -buffer_cell $master -net [$root_net getName] \
+            -load_pins [lmap item $cluster {sta_pin [lindex $item 2]}] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name $name -net_name ${name}_net
         set buffer [[[[lindex $cluster 0 2] getNet] getFirstOutput] getInst]
+        lappend tree_buffers $buffer
         lappend next [pin_item [$buffer findITerm A]]
     }
     puts "$fanout_port: level $level, [llength $next] buffers"
     set items $next
     set size $fanout_branch
+    set span $fanout_branch_span
+    set master $fanout_buffer
     incr level
 }
 
-# Legalize, then hold the tree from repair and give its nets the clock layers, M4 to M7, where a
-# wire across the die costs a third of what it does on M2 and M3
+# Repeat long wires
+# A tree net whose loads' centre lies more than fanout_repeat um from its driver gets buffers along the
+# way, evenly spaced, each driving the rest of the wire; unbroken, the top levels of a tree across the die
+# took 175 ps at SS (run 9).
+set fanout_repeat 40
+set repeaters 0
+foreach net [concat [list $root_net] [lmap buffer $tree_buffers {[$buffer findITerm Y] getNet}]] {
+    set driver [$net getFirstOutput]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_item $iterm] : [continue]}}]
+    lassign [pin_item $driver] from_x from_y
+    lassign [centre $loads] to_x to_y
+    set length [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $units}]
+    set count [expr {int(ceil($length / $fanout_repeat)) - 1}]
+    # Place the repeaters from the loads back to the driver, each on the net that the last one left
+    set name [$net getName]
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set share [expr {double($step) / ($count + 1)}]
+        set x [expr {($from_x + $share * ($to_x - $from_x)) / $units}]
+        set y [expr {($from_y + $share * ($to_y - $from_y)) / $units}]
+        set load_pins [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
+        set buffer_name ${fanout_port}_repeat_[incr repeaters]
+        insert_buffer -buffer_cell $fanout_buffer -net $name -load_pins $load_pins -location [list $x $y] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
+    if {$count > 0} {
+        puts [format "%s: %s, %.0f um to its loads, %d repeaters" $fanout_port $name $length $count]
+    }
+}
+puts "$fanout_port: $total tree buffers, $repeaters repeaters"
+
+# Legalize, then hold the tree from repair and route it on the clock layers, M4 to M7, where a wire across
+# the die costs a third of what it does on M2 and M3
 detailed_placement
 check_placement -verbose
-set tree_nets [list $root_net]
-foreach inst [$block getInsts] {
-    if {[string match ${fanout_port}_tree_* [$inst getName]]} {
-        lappend tree_nets [[$inst findITerm Y] getNet]
+set tree_nets {}
+set queue [list $root_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ${fanout_port}_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend queue [[$inst findITerm Y] getNet]
+        }
     }
 }
 foreach net $tree_nets {
@@ -113,7 +178,10 @@ foreach net $tree_nets {
     $net setDoNotTouch 1
 }
 puts "$fanout_port: [llength $tree_nets] nets in the tree, on the clock layers and held from repair"
+
+# Report the tree on the estimated wires
 estimate_parasitics -placement
-report_checks -through [get_pins [$port_buffer getName]/Y] -path_delay max -format full -fields {fanout cap slew}
+report_fanout_port $fanout_port
+report_checks -from [get_ports $fanout_port] -path_delay max -format full -fields {fanout cap slew}
 write_timing_report $build/6_fanout_timing.rpt
 write_db $build/6_fanout.odb

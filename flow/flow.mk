@@ -22,21 +22,19 @@ GPL_KEY := $(call flow_key,$(SCAN_KEY),flow/gpl.tcl flow/pins.tcl flow/settings.
 PLACE_KEY := $(call flow_key,$(GPL_KEY),flow/place.tcl flow/settings.tcl constraints/func.sdc)
 CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/cts_slew.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-CTS_REPAIR_KEY := $(call flow_key,$(CTS_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-FANOUT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+FANOUT_KEY := $(call flow_key,$(CTS_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+CTS_REPAIR_KEY := $(call flow_key,$(FANOUT_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/eco_settings.tcl flow/flow.mk flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-ECO_DELAY_KEY := $(call flow_key,$(ECO_KEY),flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-FINAL_KEY := $(call flow_key,$(ECO_DELAY_KEY),flow/final.tcl flow/settings.tcl flow/route_settings.tcl flow/gds.sh)
 
 # Forget a stage whose result is gone
 $(foreach stage,synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb gpl:5_1_gpl.odb place:5_place.odb \
-  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb cts_repair:6_cts.odb fanout:6_fanout.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb eco_delay:9_eco_delay.odb final:final.gds,\
+  cts_gates:6_cts_gates.odb cts:6_cts_tree.odb fanout:6_fanout.odb cts_repair:6_cts.odb grt:7_grt.odb route:8_route.odb eco:9_eco.odb,\
   $(if $(wildcard $(FLOW_BUILD)/$(lastword $(subst :, ,$(stage)))),,\
     $(shell rm -f $(FLOW_STAMPS)/$(firstword $(subst :, ,$(stage))).*)))
 
-.PHONY: synth floorplan pdn scan gpl place cts_gates cts cts_repair fanout grt route eco eco_delay final check-floorplan
+.PHONY: synth floorplan pdn scan gpl place cts_gates cts fanout cts_repair grt route eco check-floorplan
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -46,13 +44,11 @@ gpl: $(FLOW_STAMPS)/gpl.$(GPL_KEY)
 place: $(FLOW_STAMPS)/place.$(PLACE_KEY)
 cts_gates: $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 cts: $(FLOW_STAMPS)/cts.$(CTS_KEY)
-cts_repair: $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 fanout: $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
+cts_repair: $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
 grt: $(FLOW_STAMPS)/grt.$(GRT_KEY)
 route: $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 eco: $(FLOW_STAMPS)/eco.$(ECO_KEY)
-eco_delay: $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
-final: $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Synthesis in ORFS, from a clean work area
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
@@ -95,27 +91,32 @@ $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY): | $(FLOW_STAMPS)/place.$(PLACE_KEY)
 $(FLOW_STAMPS)/cts.$(CTS_KEY): | $(FLOW_STAMPS)/cts_gates.$(CTS_GATES_KEY)
 	$(call flow_stage,cts,$(CTS_KEY))
 
+# The scan_en tree, built from the wire once the clock trees stand and held from repair
+$(FLOW_STAMPS)/fanout.$(FANOUT_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+	$(call flow_stage,fanout,$(FANOUT_KEY))
+
 # Setup at SS, hold at FF, then setup again keeping the hold buffers; one corner in each session
 define repair_pass
-	FLOW_BUILD=$(FLOW_BUILD) REPAIR_IN=$(1) REPAIR_OUT=$(2) REPAIR_CORNER=$(3) REPAIR_KIND=$(4) \
+	FLOW_BUILD=$(FLOW_BUILD) REPAIR_IN=$(1) REPAIR_OUT=$(2) REPAIR_CORNER=$(3) REPAIR_KIND=$(4) REPAIR_WIRES=$(5) \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/repair_$(basename $(2)).log flow/repair.tcl
 endef
 
-$(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY): | $(FLOW_STAMPS)/cts.$(CTS_KEY)
+$(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY): | $(FLOW_STAMPS)/fanout.$(FANOUT_KEY)
 	@echo "cts_repair: key $(CTS_REPAIR_KEY)"
 	rm -f $(FLOW_STAMPS)/cts_repair.* $(FLOW_BUILD)/6_cts.odb
-	$(call repair_pass,6_cts_tree.odb,6_cts_setup.odb,slow,setup)
-	$(call repair_pass,6_cts_setup.odb,6_cts_hold.odb,fast,hold)
-	$(call repair_pass,6_cts_hold.odb,6_cts.odb,slow,setup_keep)
+	$(call repair_pass,6_fanout.odb,6_cts_setup.odb,slow,setup,placement)
+	$(call repair_pass,6_cts_setup.odb,6_cts_hold.odb,fast,hold,placement)
+	$(call repair_pass,6_cts_hold.odb,6_cts.odb,slow,setup_keep,placement)
 	touch $@
 
-# A balanced scan_en tree, outside the chain: in run 9 its top levels, without repeaters on their long
-# wires, took 175 and 108 ps, and global routing read -175 ps against -78 ps for repair's buffer chain
-$(FLOW_STAMPS)/fanout.$(FANOUT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
-	$(call flow_stage,fanout,$(FANOUT_KEY))
-
+# Global route with slew and setup repair at SS, then hold at FF and setup again on the global routes
 $(FLOW_STAMPS)/grt.$(GRT_KEY): | $(FLOW_STAMPS)/cts_repair.$(CTS_REPAIR_KEY)
-	$(call flow_stage,grt,$(GRT_KEY))
+	@echo "grt: key $(GRT_KEY)"
+	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_BUILD)/7_grt.odb
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/grt.log flow/grt.tcl
+	$(call repair_pass,7_grt_setup.odb,7_grt_hold.odb,fast,hold,global_routing)
+	$(call repair_pass,7_grt_hold.odb,7_grt.odb,slow,setup_keep,global_routing)
+	touch $@
 
 # Detailed routing holds about 40 GB at 14 threads (run 9) on a 47 GB machine: its thread count is pinned,
 # GNU time records its peak memory, and nothing else may run beside it
@@ -160,24 +161,6 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	$(call eco_step,report,9_eco.odb,9_eco.spef,slow,,9_eco_slow.rpt)
 	$(call eco_step,report,9_eco.odb,9_eco.spef,fast,,9_eco_fast.rpt)
 	touch $@
-
-# Delay buffers on the hold endpoints that repair left, then the extraction of the result
-$(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
-	@echo "eco_delay: key $(ECO_DELAY_KEY)"
-	rm -f $(FLOW_STAMPS)/eco_delay.* $(FLOW_BUILD)/9_eco_delay.odb
-	$(call eco_attempts,,eco_delay,flow/eco_delay.tcl)
-	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
-	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)
-	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,fast,,9_eco_delay_fast.rpt)
-	touch $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
-
-# Fill and the final database in OpenROAD, then the GDS in KLayout
-$(FLOW_STAMPS)/final.$(FINAL_KEY): | $(FLOW_STAMPS)/eco_delay.$(ECO_DELAY_KEY)
-	rm -f $(FLOW_BUILD)/final.gds
-	$(call flow_stage,final,$(FINAL_KEY))
-	rm -f $(FLOW_STAMPS)/final.*
-	sh flow/gds.sh $(FLOW_BUILD)
-	touch $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 # Hold the globally placed design to the floorplan and scan targets
 check-floorplan: gpl

@@ -1,6 +1,5 @@
 #!/bin/sh
 # Maloja-PCE GDS: stream the final DEF with the cells' layouts in KLayout
-# Usage: flow/gds.sh BUILD_DIR
 set -eu
 build=$1
 platform=$FLOW_HOME/platforms/asap7

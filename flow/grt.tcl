@@ -12,8 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_congestion.rpt -verbose
 
-# Repair slew, capacitance and setup at SS on the global routes, then route the changes.
-# Hold was repaired at FF after the tree, and the ECO stage repairs what routing changes.
+# Repair slew, capacitance and setup at SS on the global routes, then route the changes
+# Hold at FF follows on the same routes, in a session of its own (flow/repair.tcl).
 estimate_parasitics -global_routing
 report_tns
 report_wns
@@ -30,5 +30,5 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 write_timing_report $build/7_grt_timing.rpt
-write_guides $build/7_grt.guide
-write_db $build/7_grt.odb
+write_guides $build/7_grt_setup.guide
+write_db $build/7_grt_setup.odb

@@ -1,16 +1,37 @@
-# Maloja-PCE timing repair against the built clock trees, one corner in a session
-#
-# REPAIR_IN and REPAIR_OUT name the databases, REPAIR_CORNER is slow or fast, and REPAIR_KIND is
-# setup, hold, or setup_keep (setup repair that removes no buffer, so that hold buffers stay).
+# Maloja-PCE timing repair, one corner in a session
 
 source [file dirname [info script]]/route_settings.tcl
 set build $::env(FLOW_BUILD)
 set corner $::env(REPAIR_CORNER)
 set kind $::env(REPAIR_KIND)
+set wires $::env(REPAIR_WIRES)
+set out [file rootname $::env(REPAIR_OUT)]
 
 set ::clock_tree_built 1
 open_stage $build/$::env(REPAIR_IN) $corner
-estimate_parasitics -placement
+
+# Estimate the wires from placement, or read the global routes and route the changes again afterwards
+switch $wires {
+    placement {
+        estimate_parasitics -placement
+        set margin $hold_margin
+    }
+    global_routing {
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        read_guides $build/[file rootname $::env(REPAIR_IN)].guide
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        # The whole hold margin of the ECO stages, 5 ps, and 3 ps for the move from global routes to
+        # extracted wires: run 13's routed database still needed 490 hold buffers after repair at 5 ps on
+        # placed wires
+        set margin 8.0
+    }
+    default {
+        error "REPAIR_WIRES is '$wires', not placement or global_routing"
+    }
+}
 
 switch $kind {
     setup {
@@ -20,16 +41,24 @@ switch $kind {
         repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
     }
     hold {
-        repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+        repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
     }
     default {
         error "REPAIR_KIND is '$kind', not setup, setup_keep or hold"
     }
 }
 detailed_placement
-optimize_mirroring
+if {$wires eq "placement"} {
+    optimize_mirroring
+}
 check_placement -verbose
 
-estimate_parasitics -placement
-write_timing_report $build/[file rootname $::env(REPAIR_OUT)]_timing.rpt
-write_db $build/$::env(REPAIR_OUT)
+if {$wires eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    global_route -end_incremental -congestion_report_file $build/${out}_congestion.rpt
+    estimate_parasitics -global_routing
+    write_guides $build/$out.guide
+}
+write_timing_report $build/${out}_timing.rpt
+write_db $build/$out.odb

@@ -2,6 +2,16 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# Clock wire model of the stages from the trees on, in kOhm and fF per um
+set clock_wire_rc {0.0193005 0.171593}
+if {[info commands open_placed_stage] eq ""} {
+    rename open_stage open_placed_stage
+    proc open_stage {database corner} {
+        open_placed_stage $database $corner
+        set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+    }
+}
+
 # Clock trees
 # The SRAMs have a typical view only, so the same Liberty serves both corners.
 # BUFx16f on the trunks took the latest clk_core register from 395 to 368 ps at SS on estimated wires
@@ -39,12 +49,6 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 
 # Detailed routing
 set detail_route_iterations 64
-
-# Scan-enable distribution tree: leaf clusters of 32 pins, branches of 8, on BUFx12
-set fanout_port scan_en
-set fanout_leaf 32
-set fanout_branch 8
-set fanout_buffer BUFx12_ASAP7_75t_L
 
 proc tree_buffer_loads {net} {
     set loads {}

@@ -1,5 +1,4 @@
-# Procedures shared by the clock reports (clock_tree_report.tcl, clock_slew_report.tcl)
-# Each report sets ::report_tool to its name and reads its inputs from variables that begin with ::report_prefix.
+# Clock report procedures
 
 # OpenROAD passes no arguments to a script, so the inputs come from environment variables
 proc setting {name {default ""}} {
