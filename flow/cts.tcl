@@ -276,8 +276,15 @@ foreach port {clk_core clk_rf clk_gnss} {
 }
 estimate_parasitics -placement
 puts "Clock slew: [buffer_far_gates $slew_roots $cts_gate_slew $cts_gate_span $cts_root_buffer] gate buffers"
-estimate_parasitics -placement
-puts "Clock slew: [split_heavy_nets $slew_roots $cts_net_slew 4 $cts_many_loads $cts_cluster_buffer] buffers on heavy nets"
+# Split again while a pass changes the tree, since a twin's own net can still be over the bound
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set changed [split_heavy_nets $slew_roots $cts_net_slew 4 $cts_many_loads $cts_cluster_buffer]
+    puts "Clock slew: pass $pass, $changed buffers added or resized on slow nets"
+    if {!$changed} {
+        break
+    }
+}
 estimate_parasitics -placement
 puts "Clock slew: [upsize_port_buffers bb_clk $cts_port_slew $cts_port_buffers] port buffers resized"
 global_connect

@@ -93,11 +93,11 @@ proc cluster_by_span {iterms span} {
     return [concat [cluster_by_span [lindex $halves 0] $span] [cluster_by_span [lindex $halves 1] $span]]
 }
 
-# Tree nets that drive at least min_loads buffers with a load over the bound, or at least many_loads buffers:
-# the driver gets a twin on its input net, and the twin drives the half of the loads that lies away from the
-# driver; where the input net is a tree's root net, each half gets a buffer of its own. The count stands beside the bound since the estimate misses some: the clk_core net of 18 leaf
-# buffers that reached 67 ps on run 11's routed wires read under 50 ps on the placement's estimate.
-# Returns the buffers added.
+# Tree nets over the bound, or that drive at least many_loads buffers: the driver gets a twin on its input net,
+# and the twin drives the half of the loads that lies away from the driver; where the input net is a tree's
+# root net, each half gets a buffer of its own. A net of buffers counts from min_loads of them, a leaf net
+# (registers, gates, macros) from two loads, and a leaf net with one load over the bound takes the next
+# buffer size instead. Returns the buffers added or resized.
 proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
     set block [ord::get_db_block]
     set group_master [[ord::get_db] findMaster $group_master_name]
@@ -107,15 +107,34 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set loads [tree_buffer_loads $net]
-        if {[llength $loads] < $min_loads} {
-            continue
-        }
         set worst 0.0
+        set inputs {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 set worst [expr {max($worst, [iterm_slew $iterm])}]
+                lappend inputs $iterm
             }
+        }
+        set loads [tree_buffer_loads $net]
+        set fewest $min_loads
+        if {![llength $loads]} {
+            set loads $inputs
+            set fewest 2
+            if {[llength $loads] == 1 && $worst > $bound} {
+                set inst [$driver getInst]
+                set at [lsearch -exact $::cts_buffers [[$inst getMaster] getName]]
+                if {$at >= 0 && $at + 1 < [llength $::cts_buffers]} {
+                    set bigger [lindex $::cts_buffers [expr {$at + 1}]]
+                    puts [format "Clock slew: %s drove one load at %.1f ps; %s to %s" [$net getName] $worst \
+                              [[$inst getMaster] getName] $bigger]
+                    $inst swapMaster [[ord::get_db] findMaster $bigger]
+                    incr added
+                }
+                continue
+            }
+        }
+        if {[llength $loads] < $fewest} {
+            continue
         }
         if {$worst <= $bound && [llength $loads] < $many_loads} {
             continue
@@ -147,7 +166,7 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
             foreach half [list $first $second] {
                 drive_group $net $half $group_master clkbuf_level_[incr added]
             }
-            puts [format "Clock slew: %s drove %d buffers, worst input %.1f ps; split under two buffers" \
+            puts [format "Clock slew: %s drove %d loads, worst input %.1f ps; split under two buffers" \
                       [$net getName] [llength $loads] $worst]
             continue
         }
@@ -163,7 +182,7 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         }
         [$twin findITerm A] connect [[$inst findITerm A] getNet]
         [$twin findITerm Y] connect $branch
-        puts [format "Clock slew: %s drove %d buffers, worst input %.1f ps; %s takes %d of them" \
+        puts [format "Clock slew: %s drove %d loads, worst input %.1f ps; %s takes %d of them" \
                   [$net getName] [llength $loads] $worst $name [llength $moved]]
     }
     return $added

@@ -20,7 +20,9 @@ switch $wires {
         foreach {layer adjustment} $layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
-        read_guides $build/[file rootname $::env(REPAIR_IN)].guide
+        # Route again rather than read the guides: incremental routing needs the router's own routes
+        pin_access
+        global_route -congestion_iterations 100
         estimate_parasitics -global_routing
         global_route -start_incremental
         # The whole hold margin of the ECO stages, 5 ps, and 3 ps for the move from global routes to

@@ -3,7 +3,11 @@
 source [file dirname [info script]]/settings.tcl
 
 # Clock wire model of the stages from the trees on, in kOhm and fF per um
-set clock_wire_rc {0.0193005 0.171593}
+# Fitted to the global route's estimate of the tree nets above the leaves (root, level and gate nets), whose
+# routes run on M4 to M7 with vias down to the pins. Against M5's figures alone the global route read 7.7%
+# higher on average and 18% at worst; against these, 1.6% lower on average and 12.4% higher at worst. Leaf
+# nets are short, and their estimate does not move with the model.
+set clock_wire_rc {0.025 0.19}
 if {[info commands open_placed_stage] eq ""} {
     rename open_stage open_placed_stage
     proc open_stage {database corner} {
@@ -29,10 +33,12 @@ set cts_buffer_distance 40
 set cts_branch_span 80
 
 # Clock-path slew after the trees (flow/cts_slew.tcl): bounds in ps at SS on the placement's estimated wires,
-# the span of a group of gates in um, and the number of buffer loads that splits a net whatever its estimate
-set cts_gate_slew 60
+# the span of a group of gates in um, and the number of buffer loads that splits a net whatever its estimate.
+# The bounds are the 60 ps limit over 1.124, the highest ratio of the global route's estimate to this one
+# on any tree net above the leaves.
+set cts_gate_slew 53
 set cts_gate_span 60
-set cts_net_slew 60
+set cts_net_slew 53
 set cts_many_loads 18
 set cts_port_slew 50
 set cts_port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}

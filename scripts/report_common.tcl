@@ -23,11 +23,28 @@ proc load_parasitics {corner platform} {
         if {$estimate ni {placement global_routing}} {
             fail "${prefix}_ESTIMATE is '$estimate', not placement or global_routing"
         }
-        puts "$::report_tool: estimating parasitics from $estimate, clock wires on [setting ${prefix}_WIRE_LAYER M5]"
+        # The clock wire model: a layer, or resistance and capacitance per um (kOhm and fF, as set_wire_rc
+        # takes them); the global route's estimate reads the routed layers and needs the route's guides
+        set model [setting ${prefix}_CLOCK_RC [setting ${prefix}_WIRE_LAYER M5]]
         source $platform/setRC.tcl
-        set_wire_rc -clock -layer [setting ${prefix}_WIRE_LAYER M5]
+        if {[llength $model] == 1} {
+            set_wire_rc -clock -layer $model
+        } elseif {[llength $model] == 2 && [string is double -strict [lindex $model 0]] \
+                      && [string is double -strict [lindex $model 1]]} {
+            set_wire_rc -clock -resistance [lindex $model 0] -capacitance [lindex $model 1]
+        } else {
+            fail "clock wire model '$model' is neither a layer nor a resistance and a capacitance"
+        }
+        if {$estimate eq "global_routing"} {
+            set guides [setting ${prefix}_GUIDES]
+            if {$guides eq "" || ![file readable $guides]} {
+                fail "the global route's estimate needs ${prefix}_GUIDES, a readable guide file ('$guides')"
+            }
+            read_guides $guides
+        }
+        puts "$::report_tool: estimating parasitics from $estimate, clock wires: $model"
         estimate_parasitics -$estimate
-        return "estimated from $estimate"
+        return "estimated from $estimate, clock wires $model"
     }
     if {$spef ne ""} {
         if {![file readable $spef]} {
