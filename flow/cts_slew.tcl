@@ -117,9 +117,11 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         }
         set loads [tree_buffer_loads $net]
         set fewest $min_loads
+        set most $many_loads
         if {![llength $loads]} {
             set loads $inputs
             set fewest 2
+            set most inf
             if {[llength $loads] == 1 && $worst > $bound} {
                 set inst [$driver getInst]
                 set at [lsearch -exact $::cts_buffers [[$inst getMaster] getName]]
@@ -136,7 +138,7 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         if {[llength $loads] < $fewest} {
             continue
         }
-        if {$worst <= $bound && [llength $loads] < $many_loads} {
+        if {$worst <= $bound && [llength $loads] < $most} {
             continue
         }
         # The loads in two halves across the group's longer side; the twin takes the half whose centre lies
