@@ -74,8 +74,22 @@ proc pin_item {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
-proc sta_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# Add a buffer at (x, y) in database units that drives the given loads of a net from a net of its own
+# The tree is built in the database: insert_buffer estimated the port net's wire again at every call, a
+# Steiner tree over 17,829 pins each time.
+proc add_buffer {net iterms master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    return $buffer
 }
 proc centre {items} {
     set count [llength $items]
@@ -110,11 +124,7 @@ while {[llength $items] > $fanout_branch || [llength [split_clusters $items $fan
     foreach cluster [split_clusters $items $size $span] {
         lassign [centre $cluster] x y
         set name ${fanout_port}_tree_${level}_[incr total]
-        insert_buffer -buffer_cell $master -net [$root_net getName] \
-            -load_pins [lmap item $cluster {sta_pin [lindex $item 2]}] \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-            -buffer_name $name -net_name ${name}_net
-        set buffer [[[[lindex $cluster 0 2] getNet] getFirstOutput] getInst]
+        set buffer [add_buffer $root_net [lmap item $cluster {lindex $item 2}] $master $name $x $y]
         lappend tree_buffers $buffer
         lappend next [pin_item [$buffer findITerm A]]
     }
@@ -143,18 +153,19 @@ foreach net [concat [list $root_net] [lmap buffer $tree_buffers {[$buffer findIT
     set name [$net getName]
     for {set step $count} {$step >= 1} {incr step -1} {
         set share [expr {double($step) / ($count + 1)}]
-        set x [expr {($from_x + $share * ($to_x - $from_x)) / $units}]
-        set y [expr {($from_y + $share * ($to_y - $from_y)) / $units}]
-        set load_pins [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
-        set buffer_name ${fanout_port}_repeat_[incr repeaters]
-        insert_buffer -buffer_cell $fanout_buffer -net $name -load_pins $load_pins -location [list $x $y] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set x [expr {round($from_x + $share * ($to_x - $from_x))}]
+        set y [expr {round($from_y + $share * ($to_y - $from_y))}]
+        set wire [$block findNet $name]
+        set loads [lmap iterm [$wire getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        add_buffer $wire $loads $fanout_buffer ${fanout_port}_repeat_[incr repeaters] $x $y
     }
     if {$count > 0} {
         puts [format "%s: %s, %.0f um to its loads, %d repeaters" $fanout_port $name $length $count]
     }
 }
 puts "$fanout_port: $total tree buffers, $repeaters repeaters"
+
+global_connect
 
 # Legalize, then hold the tree from repair and route it on the clock layers, M4 to M7, where a wire across
 # the die costs a third of what it does on M2 and M3
