@@ -99,7 +99,8 @@ proc centre {items} {
 
 # Build the tree from the loads up
 # Leaves hold up to fanout_leaf pins within fanout_leaf_span um, and each level above groups up to
-# fanout_branch buffers within fanout_branch_span um, until the port buffer drives few enough.
+# fanout_branch buffers within a span that starts at fanout_branch_span um and doubles with each level, until
+# the port buffer drives at most fanout_branch of them. Repeaters below then break the long wires.
 set fanout_leaf 24
 set fanout_leaf_span 20
 set fanout_leaf_buffer BUFx12_ASAP7_75t_L
@@ -119,7 +120,7 @@ set span $fanout_leaf_span
 set master $fanout_leaf_buffer
 set total 0
 set tree_buffers {}
-while {[llength $items] > $fanout_branch || [llength [split_clusters $items $fanout_branch $fanout_branch_span]] > 1} {
+while {[llength $items] > $fanout_branch} {
     set next {}
     foreach cluster [split_clusters $items $size $span] {
         lassign [centre $cluster] x y
@@ -131,7 +132,7 @@ while {[llength $items] > $fanout_branch || [llength [split_clusters $items $fan
     puts "$fanout_port: level $level, [llength $next] buffers"
     set items $next
     set size $fanout_branch
-    set span $fanout_branch_span
+    set span [expr {$level ? 2 * $span : $fanout_branch_span}]
     set master $fanout_buffer
     incr level
 }
