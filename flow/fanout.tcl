@@ -11,12 +11,14 @@ set fanout_port scan_en
 estimate_parasitics -placement
 
 # Report the worst scan_en path
+# The command returns the worst path of each path group, in the order of the groups
 proc report_fanout_port {port} {
     set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
     if {![llength $paths]} {
         error "$port: no timed path"
     }
-    puts [format "%s: worst setup slack %.1f ps at SS" $port [expr {1e12 * [[lindex $paths 0] slack]}]]
+    set worst [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]
+    puts [format "%s: worst setup slack %.1f ps at SS" $port [expr {1e12 * $worst}]]
 }
 report_fanout_port $fanout_port
 
@@ -49,7 +51,7 @@ puts "$fanout_port: [llength $below] buffers below the port buffer [$port_buffer
 if {[llength $below]} {
     remove_buffers {*}$below
 }
-$port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set root_net [[$port_buffer findITerm Y] getNet]
 
 # Split {x y pin} items across the longer side until each part has at most size items within span um
@@ -103,10 +105,13 @@ proc centre {items} {
 # the port buffer drives at most fanout_branch of them. Repeaters below then break the long wires.
 set fanout_leaf 24
 set fanout_leaf_span 20
-set fanout_leaf_buffer BUFx12_ASAP7_75t_L
+# The tree is SLVT, with BUFx16f above the leaves: with LVT BUFx12 throughout, its paths into clk_div4
+# registers, which have 108 ps of uncertainty, read -121 ps at SS on the placement's estimate, -58 ps in SLVT,
+# and -31 ps with BUFx16f above the leaves and on the repeaters
+set fanout_leaf_buffer BUFx12_ASAP7_75t_SL
 set fanout_branch 6
 set fanout_branch_span 60
-set fanout_buffer BUFx12_ASAP7_75t_L
+set fanout_buffer BUFx16f_ASAP7_75t_SL
 set items {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -138,30 +143,37 @@ while {[llength $items] > $fanout_branch} {
 }
 
 # Repeat long wires
-# A tree net whose loads' centre lies more than fanout_repeat um from its driver gets buffers along the
-# way, evenly spaced, each driving the rest of the wire; unbroken, the top levels of a tree across the die
-# took 175 ps at SS (run 9).
-set fanout_repeat 40
+# Each tree net gets repeaters every fanout_repeat um from its driver toward its loads' centre, and then
+# from there toward each load that still lies further away; unbroken, the top levels of a tree across the
+# die took 175 ps at SS (run 9), and one top buffer driving five branches of up to 120 um took 107 ps.
+# BUFx16f repeaters 40, 60 and 80 um apart gave -57.4, -22.8 and -37.6 ps at SS on the placement's estimate.
+set fanout_repeat 60
 set repeaters 0
-foreach net [concat [list $root_net] [lmap buffer $tree_buffers {[$buffer findITerm Y] getNet}]] {
-    set driver [$net getFirstOutput]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_item $iterm] : [continue]}}]
-    lassign [pin_item $driver] from_x from_y
-    lassign [centre $loads] to_x to_y
-    set length [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $units}]
-    set count [expr {int(ceil($length / $fanout_repeat)) - 1}]
-    # Place the repeaters from the loads back to the driver, each on the net that the last one left
-    set name [$net getName]
+proc distance_um {from to} {
+    return [expr {double(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) \
+                  / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+# Put buffers evenly from a point to a target, the last one driving the loads; returns the net that the
+# loads hang on
+proc repeat {net loads from to} {
+    set count [expr {int(ceil([distance_um $from $to] / $::fanout_repeat)) - 1}]
+    lassign $from from_x from_y
+    lassign $to to_x to_y
     for {set step $count} {$step >= 1} {incr step -1} {
         set share [expr {double($step) / ($count + 1)}]
         set x [expr {round($from_x + $share * ($to_x - $from_x))}]
         set y [expr {round($from_y + $share * ($to_y - $from_y))}]
-        set wire [$block findNet $name]
-        set loads [lmap iterm [$wire getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        add_buffer $wire $loads $fanout_buffer ${fanout_port}_repeat_[incr repeaters] $x $y
+        set buffer [add_buffer $net $loads $::fanout_buffer ${::fanout_port}_repeat_[incr ::repeaters] $x $y]
+        set loads [list [$buffer findITerm A]]
     }
-    if {$count > 0} {
-        puts [format "%s: %s, %.0f um to its loads, %d repeaters" $fanout_port $name $length $count]
+    return [[lindex $loads 0] getNet]
+}
+foreach net [concat [list $root_net] [lmap buffer $tree_buffers {[$buffer findITerm Y] getNet}]] {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set trunk [repeat $net $loads [pin_item [$net getFirstOutput]] [centre [lmap iterm $loads {pin_item $iterm}]]]
+    set from [pin_item [$trunk getFirstOutput]]
+    foreach iterm $loads {
+        repeat $trunk [list $iterm] $from [pin_item $iterm]
     }
 }
 puts "$fanout_port: $total tree buffers, $repeaters repeaters"
