@@ -20,8 +20,8 @@ switch $wires {
         foreach {layer adjustment} $layer_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
-        # Route again rather than read the guides: incremental routing needs the router's own routes
-        pin_access
+        # Route again rather than read the guides: incremental routing needs the router's own routes. The
+        # pin access of the global route stage (7 minutes) is not repeated here.
         global_route -congestion_iterations 100
         estimate_parasitics -global_routing
         global_route -start_incremental
