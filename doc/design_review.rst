@@ -6,7 +6,8 @@ R2-1 to R2-6. Each finding below was fixed in the plan and the
 specification. The last column names the testbench run (``+test=NAME``), script or sign-off check that covers
 it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. The
 rows that name a routed run give the figures of the run that they name; DR-13 gives those of run 13, whose
-final database is signed off.
+final database passed the sign-off command. Rows ECO-1 to ECO-5 review the loop-hold ECO, whose bench runs are
+those of the patched bench (``make eco-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,36 @@ final database is signed off.
      - serious
      - One drop decision per RF write for all four FIFOs.
      - ``test=fifo``: overflow with ``bb_dl_tready`` low
+   * - ECO-1
+     - A new flop clocked from the nearest clk_div2 leaf can sit behind a gate with an enable of its own (the
+       configuration payload buffer's), which has no edge in reset, so ``CONTROL[2]`` keeps its power-up value
+       and holds the loops.
+     - serious
+     - Each new flop takes the clock net of a flop of the same register (``control[1]``, the snapshot flop of
+       ``LOOPS``).
+     - ``test=loop_resets``: ``CONTROL`` after each reset from a random start. The ECO stage, and equiv and rtl
+       on its database, are not built yet.
+   * - ECO-2
+     - Residuals lag two strobes, so clearing ``HOLD`` would apply the residuals of a disturbed slot.
+     - serious
+     - Residuals are dropped at a strobe whose snapshot or the one before has ``HOLD`` set, and the two-strobe
+       lag is stated in the specification; one more clk_div4 flop.
+     - ``test=loop_hold``: residuals that differ slot by slot, ``HOLD`` set and cleared around single slots
+   * - ECO-3
+     - Routing only the touched nets of an ECO stops on pins without access (DRT-1231), and a few hundred nets
+       routed again is an order too low.
+     - serious
+     - The nets of new and changed cells are routed again with the release ECOs' retry on pins without access;
+       the goal is bounded from their measured ratio.
+     - Not covered yet: the ECO stage and its ``nets_rerouted`` goal are not built.
+   * - ECO-4
+     - Resizing an existing cell moves it in legalization, and the frozen placement check fails.
+     - serious
+     - Existing cells take threshold-voltage swaps only; every other repair uses new buffers.
+     - Not covered yet: the ECO stage, its frozen check and its ``cells_moved`` goal are not built.
+   * - ECO-5
+     - Manual strobes skip the loop steps, so a ``LOOPS`` clear in manual mode does not zero the trims.
+     - minor
+     - The rule is stated for strobes that compute words; a manual strobe leaves integrators and trims as they
+       are.
+     - ``test=loop_modes``: ``MANUAL``, ``LOOPS`` and ``HOLD`` switched across strobes

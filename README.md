@@ -60,7 +60,7 @@ f7ca63b (`build/signoff/maloja_pce`, `build/checks`), unless the row names anoth
 | no control output unknown after reset | four-state simulation | passes on the RTL and on the final netlist (1,398 checks) | run 13, `make check-xprop` |
 | outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 13, sign-off `goals` |
 | starting utilization | 53% | 52.8% of the core less the PLL keep-out (runs 10 and 12, floorplan); 55.5% placed and routed | run 13, sign-off |
-| cells | about 110,000 at synthesis | 123,179 at synthesis (sign-off `size` passes), 141,617 placed with scan, buffers and taps | run 13, sign-off |
+| cells | about 110,000 at synthesis | 123,179 standard cells at synthesis (sign-off `size` passes; Yosys's `build/flow/1_synth_stat.txt` gives 123,189, the same netlist with its 10 SRAM macros counted), 141,617 placed with scan, buffers and taps | run 13, sign-off |
 
 Every figure names the run that made it. The records are in `runs/`, with one table in `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures that the closing run's sign-off recorded.
@@ -78,7 +78,7 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | `make bench` | the lock, the design description, the eight testbench runs, mutants and coverage, through `signoff` |
 | `make unit-tests` | the unit testbenches under `tests/unit` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | one flow stage each, rerun only when an input's content changes |
-| `make cts_gates`, `cts`, `cts_repair`, `grt`, `route`, `eco`, `eco_delay`, `eco_setup`, `eco_hold`, `eco_open`, `final` | trees below the clock gates, register trees with the clock-path slew steps, repair (setup at SS, hold at FF, one corner a session), global route with repair, detailed route, the ECO stages on the routed database (the far loads of slow extracted wires buffered, then slew and setup at SS; hold by delay buffers at FF; setup at SS by resizing only; hold by delay buffers again; any net left without wires routed), fill, final database and GDS |
+| `make cts_gates`, `cts`, `fanout`, `cts_repair`, `grt`, `route`, `eco`, `eco_hold`, `eco_open`, `final` | trees below the clock gates, register trees with the clock-path slew steps, the `scan_en` tree, repair (setup at SS, hold at FF, one corner a session), global route with repair (slew and setup at SS, hold at FF and setup again on the global routes), detailed route, the ECO stages on the routed database (the far loads of slow extracted wires buffered, then slew and setup at SS; hold by delay buffers at FF; any net left without wires routed), fill, final database and GDS |
 | `make gds` | the whole flow to `build/flow/final.gds` |
 | `make views` | the hand-off views in `build/views` (see below) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/maloja_pce.toml` with the project's checks and the views beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -88,13 +88,17 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | `make check-floorplan` | the globally placed design against the fixed outline, floorplan and scan targets |
 | `make ci` | what CI runs |
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, `signoff run
-signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, the
-early sign-off of that database and the floorplan check. CI takes about 40 minutes against its 20-minute aim.
-Synthesis is 22.5 of them (run 10): the wrapped arithmetic operators make Yosys map the whole flat design with
-`abc_new`, one call of 945 s, and evaluate each operator's architectures (`portarcs`, 220 s). That synthesis is
-the one `make signoff` runs, so CI keeps it. The bench with mutants and coverage takes about 11 minutes at
-four jobs, and the stages to global placement 5.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, then two legs side by side on
+half the threads each: `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage` followed
+by the loop-hold ECO's patched bench (`make eco-bench`), and the flow through global placement. The early
+sign-off of that database and the floorplan check follow. `.ci/run` at commit f443790, before the patched bench
+joined the first leg, took 51.8 minutes with `CI_THREADS=8`, while another synthesis and a testbench build
+shared the machine. The bench leg took 17 minutes and the flow leg 48 (synthesis 39.5 of them, the stages to
+global placement 8.5), and the early sign-off and the floorplan check 4. The patched bench adds 4.8 minutes to
+the first leg (`make eco-bench`, 285 s), which still ends first. CI is over its 20-minute aim because of
+synthesis, which runs mostly on one thread (118% CPU): the wrapped arithmetic operators make Yosys map the whole
+flat design with `abc_new` in one call and evaluate each operator's architectures (`portarcs`). That synthesis
+is the one `make signoff` runs, so CI keeps it.
 
 `make signoff` rebuilds to GDS and runs the whole sign-off and the project's own checks. On this machine that
 took five hours and twenty minutes in run 12: synthesis to placement 31 minutes, trees, repair and global
@@ -116,6 +120,23 @@ Release 1.2 was the final database of run 12 (SIGNOFF FAIL: hold at FF -0.63 ps,
 Release 1.1 was the final database of run 11, run 10's routed database carried through the ECO stages in
 run 10's clone (its `--release` run: SIGNOFF FAIL, 27 passed, failed slack). Release 1.0 was the final
 database of run 10, without any ECO.
+
+## Loop-hold ECO
+
+`CONTROL` bit 2, `HOLD`, keeps the loop integrators and trims (the specification's loop rules, as patched). It
+is made as an ECO on a released database, so the released sources stay as they are. The patches in
+`eco/patches` change the documents, the RTL, the reference model and the testbench, and make applies them to a
+copy in `build/eco/src`.
+
+| Command | Does |
+|---|---|
+| `make eco-src` | copies the released sources and applies the patches in name order |
+| `make eco-model-test` | the patched model's tests |
+| `make eco-bench` | the patched design and its twelve testbench runs through `signoff`, without mutants (`eco/signoff/maloja_pce_eco.toml`) |
+
+The patched bench passes its twelve runs (285 s for `make eco-bench` at four jobs), and each of its four new
+runs fails on the released RTL. The ECO stage on the released database, its sign-off configuration with the
+frozen table and goals, and its records are not built yet.
 
 ## Hand-off views
 
@@ -141,5 +162,5 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
   (a designed `scan_en` tree is not in the flow, see `signoff/pending`).
 - The mutant check passes its bars (28 of 30, and 19 of 20 in control logic); the survivors that remain cannot
   be seen at the ports, for the reasons given in `signoff/pending`.
-- CI takes about 40 minutes, above its 20-minute aim (see Building).
+- CI took 51.8 minutes on a shared machine, above its 20-minute aim, because of synthesis (see Building).
 - The views have not been read by a chip-top flow.
