@@ -276,11 +276,14 @@ foreach port {clk_core clk_rf clk_gnss} {
 }
 estimate_parasitics -placement
 puts "Clock slew: [buffer_far_gates $slew_roots $cts_gate_slew $cts_gate_span $cts_root_buffer] gate buffers"
-# Split again while a pass changes the tree, since a twin's own net can still be over the bound
-for {set pass 1} {$pass <= 3} {incr pass} {
+# Split again on the legalized tree while a pass changes it: a twin's own net can still be over the bound,
+# and legalization moves the buffers that the steps place (one gate net read 71 ps after a single pass)
+for {set pass 1} {$pass <= 4} {incr pass} {
+    global_connect
+    detailed_placement
     estimate_parasitics -placement
     set changed [split_heavy_nets $slew_roots $cts_net_slew 4 $cts_many_loads $cts_cluster_buffer]
-    puts "Clock slew: pass $pass, $changed buffers added or resized on slow nets"
+    puts "Clock slew: pass $pass, $changed buffers added, resized or moved on slow nets"
     if {!$changed} {
         break
     }

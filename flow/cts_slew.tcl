@@ -95,9 +95,10 @@ proc cluster_by_span {iterms span} {
 
 # Tree nets over the bound, or that drive at least many_loads buffers: the driver gets a twin on its input net,
 # and the twin drives the half of the loads that lies away from the driver; where the input net is a tree's
-# root net, each half gets a buffer of its own. A net of buffers counts from min_loads of them, a leaf net
-# (registers, gates, macros) from two loads, and a leaf net with one load over the bound takes the next
-# buffer size instead. Returns the buffers added or resized.
+# root net, each half gets a buffer of its own. A net of buffers counts from min_loads of them; a net with
+# fewer buffers than that counts all its loads (registers, gates, macros, buffers) from two, and with one load
+# over the bound its driver takes the next size, or moves halfway toward the load if it is the largest.
+# Returns the buffers added, resized or moved.
 proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
     set block [ord::get_db_block]
     set group_master [[ord::get_db] findMaster $group_master_name]
@@ -118,11 +119,12 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         set loads [tree_buffer_loads $net]
         set fewest $min_loads
         set most $many_loads
-        if {![llength $loads]} {
+        if {[llength $loads] < $min_loads && [llength $inputs] > [llength $loads]} {
             set loads $inputs
             set fewest 2
             set most inf
             if {[llength $loads] == 1 && $worst > $bound} {
+                # The largest buffer moves halfway toward its one load instead
                 set inst [$driver getInst]
                 set at [lsearch -exact $::cts_buffers [[$inst getMaster] getName]]
                 if {$at >= 0 && $at + 1 < [llength $::cts_buffers]} {
@@ -130,8 +132,14 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
                     puts [format "Clock slew: %s drove one load at %.1f ps; %s to %s" [$net getName] $worst \
                               [[$inst getMaster] getName] $bigger]
                     $inst swapMaster [[ord::get_db] findMaster $bigger]
-                    incr added
+                } else {
+                    lassign [$inst getLocation] x y
+                    lassign [iterm_location [lindex $loads 0]] load_x load_y
+                    $inst setLocation [expr {round(($x + $load_x) / 2.0)}] [expr {round(($y + $load_y) / 2.0)}]
+                    puts [format "Clock slew: %s drove one load at %.1f ps; its driver moved halfway toward it" \
+                              [$net getName] $worst]
                 }
+                incr added
                 continue
             }
         }
