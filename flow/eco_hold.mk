@@ -1,9 +1,9 @@
-# Maloja-PCE hold ECO by delay buffers, on the first ECO's routed database
+# Maloja-PCE clock skew trim and hold ECO by delay buffers, on the first ECO's routed database
 
 # The whole hold margin of the flow (ps)
 ECO_HOLD_MARGIN := 5.0
 
-ECO_HOLD_KEY := $(call flow_key,$(ECO_KEY),flow/eco_hold.mk flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+ECO_HOLD_KEY := $(call flow_key,$(ECO_KEY),flow/eco_hold.mk flow/eco_skew.tcl flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 
 $(if $(wildcard $(FLOW_BUILD)/9_eco_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_hold.*))
 
@@ -11,7 +11,8 @@ $(if $(wildcard $(FLOW_BUILD)/9_eco_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_
 eco_hold: $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY)
 
 # The recipe runs with FLOW_BUILD set to the stage's own folder, which holds a copy of the first ECO's
-# database under the names that the delay-buffer script reads
+# database under the names that the delay-buffer script reads. The skew trim swaps clock buffers in that copy
+# first, so that hold is judged on the trimmed clocks.
 $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): private override STAGE_PARENT := $(FLOW_BUILD)
 $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): private override FLOW_BUILD := $(FLOW_BUILD)/eco_hold
 $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
@@ -20,6 +21,7 @@ $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	mkdir -p $(STAGE_PARENT)/eco_hold
 	cp $(STAGE_PARENT)/9_eco.odb $(FLOW_BUILD)/9_eco.odb
 	cp $(STAGE_PARENT)/9_eco.spef $(FLOW_BUILD)/9_eco.spef
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/eco_skew.log flow/eco_skew.tcl
 	$(call eco_attempts,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco_delay,flow/eco_delay.tcl)
 	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
 	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)

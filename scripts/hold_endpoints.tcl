@@ -13,18 +13,22 @@ set parasitics $::env(HOLD_PARASITICS)
 set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
 set bound [expr {[info exists ::env(HOLD_BOUND)] ? $::env(HOLD_BOUND) : 50.0}]
 
-# Open the database as the flow does, and load its wires
+# Open the database as the flow does, and load its wires: the global route's estimate routes the database
+# again, as the flow's repair on the global routes does
 set ::clock_tree_built 1
 open_stage $::env(HOLD_DB) $corner
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
-} elseif {[string match *.guide $parasitics]} {
-    read_guides $parasitics
+} elseif {$parasitics eq "global_routing"} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
     estimate_parasitics -global_routing
 } elseif {[string match *.spef $parasitics]} {
     read_spef $parasitics
 } else {
-    puts "hold_endpoints: FAIL: HOLD_PARASITICS is '$parasitics', not placement, a .guide or a .spef file"
+    puts "hold_endpoints: FAIL: HOLD_PARASITICS is '$parasitics', not placement, global_routing or a .spef file"
     exit 2
 }
 
