@@ -20,17 +20,23 @@ The design is **not signed off** by the specification's definition. The sign-off
 final database (SIGNOFF PASS with 27 checks passed, `make signoff` in run 12's fresh clone, `build/` on an
 empty cache folder): setup is met at every corner (+5.0 ps at SS), hold at every corner (+2.15 ps at FF), and
 data slew, LVS, DRC, routing, IR drop, clocks, rtl, bench, coverage and mutants pass. One project check
-fails: the clock-tree slew check (`make check-clock-slew`) against the constraints' 60 ps, on 3 pins at SS
-(60.8 ps) after three tree changes, so `make signoff` ends with an error; sign-off's own clock-pin check
-passes.
+fails there: the clock-tree slew check (`make check-clock-slew`) against the constraints' 60 ps, on 3 pins at
+SS (60.8 ps), so `make signoff` ends with an error; sign-off's own clock-pin check passes.
 
-Release 1.3 is the final database of run 13. Its stages up to detailed routing are run 12's: run 13 took run
-12's routed database (flow commit b513864 up to detailed routing, the same content keys, built in run 12's
-clone) and carried it through the ECO stages again at flow commits 872b688 and 6998ae3, with two fixes: the
-hold ECO reads its margin in ps, the timer's unit (it had read every margin as 0 ps), and the first ECO stage
-buffers the far loads of every net whose extracted wire takes a load over 90% of the 320 ps slew limit, which
-the stage's slew repair could not see. Every item that stays open is in `signoff/pending` with its figure
-and cause (`runs/run13_eco.rst`).
+Release 1.3 is the final database of run 13, and it is still the latest release. Its stages up to detailed
+routing are run 12's: run 13 took run 12's routed database (flow commit b513864 up to detailed routing, the
+same content keys, built in run 12's clone) and carried it through the ECO stages again at flow commits
+872b688 and 6998ae3. Every item that stays open is in `signoff/pending` with its figure and cause
+(`runs/run13_eco.rst`).
+
+Run 14, the closing run for release 1.4 (`runs/run14_closing.rst`), is a `make` from a fresh clone with a
+clock wire model fitted to the global routes, a `scan_en` tree built before timing repair and hold repaired on
+the global routes. It reached the first ECO stage in this session: on its routed database no clock-tree pin is
+over 60 ps at SS or FF (worst 58.9 ps, the input of the `clk_core` port's buffer; 56.2 ps below it), setup at SS
+was -8.54 ps on the global routes before detailed routing (run 12: -51.9 ps) and +33.2 ps after the first ECO
+stage. Its clock-tree check missed clk_core's skew at SS (82.3 ps against 80), which a new ECO step trims; the
+hold stage, fill, GDS and the sign-off had not run when this was written, so run 14 has no verdict and release
+1.4 is not made.
 
 ## Targets and results
 
@@ -106,9 +112,15 @@ route 28, detailed routing 49.5 minutes at ten threads (43.2 GB at its peak), fo
 again, 36 to 39 minutes each with their extraction and reports, at 44 to 45 GB, so nothing else may run
 beside them (the Makefile runs its stages one at a time), and the sign-off about an hour. In run 13 the ECO
 stages took 31 to 38 minutes, and the last hold ECO 82.5 minutes, since its router stopped once on a pin
-without access point and the stage routed again; fill, GDS and sign-off took an hour.
+without access point and the stage routed again; fill, GDS and sign-off took an hour. In run 14 synthesis to
+placement took 46 minutes (synthesis 36 of them, beside a CI run), the trees, the `scan_en` tree and repair
+15, global route with repair on its routes 27, detailed routing 71.2 minutes at ten threads (42.6 GB) and the
+first ECO stage 50.4 (44.7 GB).
 
 ## Release
+
+Release 1.4 is not made: its closing run, run 14, had not passed its hold ECO stage when this was written
+(see above and `runs/run14_closing.rst`).
 
 Release 1.3 is the final database of run 13. It is not signed off: `make signoff` gave SIGNOFF PASS with 27
 checks passed, but the project's clock-tree slew check fails (3 pins at SS, 60.8 ps). Its stages up to detailed routing are run 12's, built from a fresh clone
@@ -154,13 +166,22 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 
 ## What is open
 
-- Clock-tree slew against the constraints' 60 ps: 3 pins at SS (60.8 ps), the inputs of clk_rf leaf buffers,
-  after three tree changes; none at FF. Sign-off's clock-pin check passes.
-- The first ECO stage's slow-wire buffer is a BUFx4 whatever its load; on a `scan_en` branch it took 135 ps,
-  which the sizing ECO then had to win back (run 13).
-- The flow reaches detailed routing with `scan_en` paths short of setup at SS; only the ECO stages close them
-  (a designed `scan_en` tree is not in the flow, see `signoff/pending`).
+- Release 1.4: run 14 stopped before its hold ECO stage ended, so it has no sign-off verdict and no final
+  database. Its stages up to the first ECO stage ran at flow commits 25a3217 to 69e6e63 under the content keys
+  of the last commit; the hold stage and those after it run at c3a6339 (`runs/run14_closing.rst`).
+- Clock-tree slew on release 1.3: 3 pins at SS (60.8 ps). Run 14's routed database has none over 60 ps at SS
+  or FF; its worst, 58.9 ps at the `clk_core` port's buffer, is over the 57 ps aimed at.
+- clk_core skew at SS on run 14's routed database: 82.3 ps against 80, since the slew step puts gates behind a
+  buffer below the tap that the tree stage chose for them. The ECO's skew trim took it to 74.9 ps on the
+  routed database; the tree stage itself is not changed yet.
+- Hold on run 14's routed database: 153 endpoints under the hold ECO's 5 ps at FF after repair at 8 ps on the
+  global routes (routed slack 4.8 ps lower than the global routes' at the 5th percentile); the hold ECO's
+  count against its aim of under 100 buffers is not known yet.
+- The first ECO stage routed only 28 nets again but its router took four passes (536 violations after the
+  first), 44 minutes, where the aim for all ECO stages together is 90.
 - The mutant check passes its bars (28 of 30, and 19 of 20 in control logic); the survivors that remain cannot
   be seen at the ports, for the reasons given in `signoff/pending`.
 - CI took 51.8 minutes on a shared machine, above its 20-minute aim, because of synthesis (see Building).
+- The integration notes still give figures of runs 9 and 13; release 1.4's views were not made.
+- The loop-hold ECO's stage, sign-off configuration and records are not built (see Loop-hold ECO).
 - The views have not been read by a chip-top flow.
