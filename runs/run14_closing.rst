@@ -179,7 +179,10 @@ at FF -5.19 ps, on its constraints (every port's hold 20 ps harder than sign-off
 The hold stage now first trims clk_core's skew (``flow/eco_skew.tcl``): every LVT clock buffer whose registers
 are all later than the earliest clk_core register plus 70 ps goes SLVT, which keeps the footprint and the
 wires. Tried on the routed database, it swapped 46 buffers of the correlator's line trees and took clk_core's
-registers from 256.0 to 338.4 ps to 256.0 to 330.9 ps at SS (74.9 ps of skew).
+registers from 256.0 to 338.4 ps to 256.0 to 330.9 ps at SS (74.9 ps of skew). In the stage itself, on the
+first ECO stage's database, it swapped 53 and took them from 256.0 to 339.1 ps to 256.0 to 330.8 ps. The hold
+ECO then put in 201 delay buffers in three rounds (188, 9 and 4 endpoints under 5 ps at FF; one left), against
+the aim of under 100 and run 13's 332, and took the wires off 390 nets to route them again (run 13: 30,607).
 
 History moved from the source files
 -----------------------------------
@@ -211,7 +214,10 @@ Not done
   (over 15 minutes without end), the tree's levels did not end above nine far-apart buffers, and its first
   repeater layout read -120.7 ps. Each was fixed in the commits named above before the stage ran again.
 - The clock-tree skew miss at SS comes from the tree stage (gate taps chosen before the slew step moves the
-  gates one buffer down); the ECO's trim covers it in this run, the tree stage is not changed.
+  gates one buffer down); the placement's estimate at the tree stage already read clk_core at 329.0 to 417.4 ps
+  (88.3 ps). Hanging each gate buffer on the net above the tap instead was tried on this run's tree-stage input
+  and read worse (409.7 to 475.7 ps, since three gate buffers then loaded the root wire), so the tree stage is
+  unchanged and the ECO's trim covers the miss in this run.
 - Hold repair on the global routes kept its 8 ps margin; the comparison above gives about 13 ps, not tried.
 - The first ECO stage's router needed four passes for 28 nets (536 violations after the first), so that stage
   alone took 50 minutes; its cause was not looked into.

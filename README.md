@@ -175,8 +175,9 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
   buffer below the tap that the tree stage chose for them. The ECO's skew trim took it to 74.9 ps on the
   routed database; the tree stage itself is not changed yet.
 - Hold on run 14's routed database: 153 endpoints under the hold ECO's 5 ps at FF after repair at 8 ps on the
-  global routes (routed slack 4.8 ps lower than the global routes' at the 5th percentile); the hold ECO's
-  count against its aim of under 100 buffers is not known yet.
+  global routes (routed slack 4.8 ps lower than the global routes' at the 5th percentile); the hold ECO put in
+  201 delay buffers, against the aim of under 100, and routed 390 nets again (run 13: 332 buffers, 30,607
+  nets). A 13 ps margin on the global routes follows from the comparison and was not tried.
 - The first ECO stage routed only 28 nets again but its router took four passes (536 violations after the
   first), 44 minutes, where the aim for all ECO stages together is 90.
 - The mutant check passes its bars (28 of 30, and 19 of 20 in control logic); the survivors that remain cannot
