@@ -138,6 +138,18 @@ higher bound (60 ps over 1.037, the highest routed ratio above the leaves: 57 ps
 slew the port's input transition and the wire from the pin set; the worst tree pin below it is 56.2 ps
 (``clkbuf_0_clk_rf/A``, the same at the clk_rf port), and at FF 44.3 ps. Run 13 had 3 pins at 60.8 ps.
 
+Excerpt of the clock-tree report on that database (SS):
+
+.. code-block:: text
+
+   Clock         Pins   Minimum      Mean   Maximum      Skew     Limit
+   clk_core     10853     256.0     282.3     338.4      82.3     350.0
+   clk_div2      3434     280.5     313.2     356.6      76.1     420.0
+   clk_div4      2792     297.8     308.0     326.1      28.4     420.0
+   clk_rf         742     165.6     172.9     195.8      30.2         -
+   clk_gnss       147      80.1      82.1      84.0       3.9         -
+   Corner SS: MISS clk_core skew 82.3 ps over 80 ps
+
 ``make check-clock-tree``'s script on the same database failed at SS: clk_core's registers reach 256.0 to
 338.4 ps, 82.3 ps of skew against the limit of 80 (run 13: 262.5 to 318.6 ps, 56.1 ps). The latest are the
 correlator's delay-line registers: the slew step's lower gate bound (53 ps) put the four line gates, at 65 ps,
