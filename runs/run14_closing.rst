@@ -195,6 +195,8 @@ registers from 256.0 to 338.4 ps to 256.0 to 330.9 ps at SS (74.9 ps of skew). I
 first ECO stage's database, it swapped 53 and took them from 256.0 to 339.1 ps to 256.0 to 330.8 ps. The hold
 ECO then put in 201 delay buffers in three rounds (188, 9 and 4 endpoints under 5 ps at FF; one left), against
 the aim of under 100 and run 13's 332, and took the wires off 390 nets to route them again (run 13: 30,607).
+Its router, at 42.5 GB, met 308 violations after its first pass and was in its second pass, 39 minutes into the
+stage, when this record was written.
 
 History moved from the source files
 -----------------------------------
