@@ -38,7 +38,6 @@ early: gpl
 gds: final
 
 include signoff/checks.mk
-include eco/eco.mk
 include scripts/picture.mk
 
 # Whole sign-off of the routed design, with the project's own checks and the hand-off views beside it
@@ -55,8 +54,7 @@ signoff: gds
 	tail -n 20 build/views.log; \
 	exit $$status
 
-# What CI runs on every landing: the model, the bench with mutants, the loop-hold ECO's patched bench, the flow
-# through global placement,
+# What CI runs on every landing: the model, the bench with mutants, the flow through global placement,
 # the early sign-off of that database and the floorplan check.
 # The bench and the flow share no file, so they run side by side on half the threads each; both always
 # run, and the target fails if either fails.
@@ -66,7 +64,7 @@ ci:
 	bench_threads=$$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )); \
 	flow_threads=$$(( $(THREADS) - bench_threads > 0 ? $(THREADS) - bench_threads : 1 )); \
 	echo "ci: bench at $$bench_threads threads beside the flow to global placement at $$flow_threads"; \
-	{ $(MAKE) bench THREADS=$$bench_threads && $(MAKE) eco-bench THREADS=$$bench_threads; } > build/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) bench THREADS=$$bench_threads > build/ci-bench.log 2>&1 & bench=$$!; \
 	$(MAKE) gpl FLOW_THREADS=$$flow_threads > build/ci-gpl.log 2>&1 & gpl=$$!; \
 	wait $$bench || status=1; \
 	cat build/ci-bench.log; \

@@ -100,7 +100,11 @@
       "+test=fifo +seed=1",
       "+test=config +seed=1",
       "+test=orbit +seed=1",
-      "+test=tracker +seed=1"
+      "+test=tracker +seed=1",
+      "+test=loop_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=loop_hold +seed=2",
+      "+test=loop_modes +seed=4",
+      "+test=loop_write +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

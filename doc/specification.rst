@@ -35,6 +35,16 @@ The propagator forms the square root and the reciprocal one bit per cycle (48 an
 Newton iterations as first planned. The results are the exact floors that the interface defines, with no
 correction step, and a whole computation takes a fixed 695 clk_div4 cycles against the limit of 1,000.
 
+The loops are updated in the first steps of a computation, before the words are formed. The loop hold
+(``CONTROL.HOLD``) adds three flops to them. ``control[2]`` stands beside ``control[1]`` in
+``u_config.u_registers`` on clk_div2, with the same reset. The propagator takes it into its register snapshot
+(``settings.hold``, beside ``settings.loops``) and keeps the value of the previous strobe in
+``hold_previous``, which is loaded when a computation ends and cleared by the core reset. The loop steps write
+an integrator or trim only when ``LOOPS`` is clear, or when the carrier has new residuals and neither
+``settings.hold`` nor ``hold_previous`` is set. The second flop is needed because residuals arrive two strobes
+after the slot that they measure. Without it, ``HOLD`` set for one strobe would let the residuals of the slot
+in which it was written reach the loops at the strobe after it.
+
 Size
 ----
 
@@ -319,6 +329,10 @@ The RTL is frozen at commit b89d94e ("Hold cfg_ready low until the configuration
 files under ``rtl/`` and ``maloja_pkg`` as they stand there, with ``CORR_TAPS`` at 16. Runs 7 to 9 place and
 route this RTL and called for no change to it; their changes were to the flow. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is then made as a patch with its own sign-off.
+
+The loop hold is such a change. Its RTL, model, testbench and documents are patches (``eco/patches``) that
+make applies to a copy of the release, and the netlist change is made as an ECO on the released database. The
+released files stay as they are and still rebuild the release.
 
 The outline in the section Floorplan was fixed at this freeze, from the frozen RTL's scan netlist, which gives
 the same cell area in runs 7 to 9.

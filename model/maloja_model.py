@@ -35,6 +35,7 @@ REG_EPHEMERIS = 0x1000
 
 CONTROL_MANUAL = 1 << 0
 CONTROL_LOOPS = 1 << 1
+CONTROL_HOLD = 1 << 2
 
 STATUS_UL_LATE_A = 0
 STATUS_UL_LATE_B = 1
@@ -61,6 +62,28 @@ RESET_VALUES = {
     REG_K_F_DL_A: -33161000 & 0xFFFFFFFF,
     REG_K_F_DL_B: -33313815 & 0xFFFFFFFF,
 }
+
+# Bits that the read-write registers keep; the bits above them read 0
+FIELD_MASKS = {
+    REG_CONTROL: 0x7,
+    REG_SLOT_PERIOD: 0x1FFFFF,
+    REG_SLOT_TIME_LO: 0xFFFFFFFF,
+    REG_SLOT_TIME_HI: 0xFFFF,
+    REG_K_RATE: 0xFFFFFFFF,
+    REG_BASE_ADVANCE: 0x0FFFFFFF,
+    REG_EPH_SELECT: 0x1F,
+    REG_LOOP_GAIN: 0xFFFFF,
+    REG_K_F_UL_A: 0xFFFFFFFF,
+    REG_K_F_UL_B: 0xFFFFFFFF,
+    REG_K_F_DL_A: 0xFFFFFFFF,
+    REG_K_F_DL_B: 0xFFFFFFFF,
+}
+
+
+def register_readback(address, value):
+    """What a read-write register returns after `value` was written to it."""
+    return unsigned(value, 32) & FIELD_MASKS.get(address, 0xFFFFFFFF)
+
 
 # Word order: uplink A, uplink B, downlink A, downlink B
 WORD_NAMES = ("UL_A", "UL_B", "DL_A", "DL_B")
@@ -724,6 +747,7 @@ class OrbitPropagator:
         self.integrator_f = [0, 0]
         self.trim_t = [0, 0]
         self.trim_f = [0, 0]
+        self.hold_previous = False
         self.words = [CorrectionWord() for _ in range(4)]
         self.advance = 0
         self.range_rate = 0
@@ -737,6 +761,10 @@ class OrbitPropagator:
         `residuals` holds (e_t, e_f) per carrier where the strobe brought new ones.
         """
         control = registers.get(REG_CONTROL, RESET_VALUES[REG_CONTROL])
+
+        # Hold on HOLD in this snapshot or the previous one, manual strobes included
+        held = bool(control & CONTROL_HOLD) or self.hold_previous
+        self.hold_previous = bool(control & CONTROL_HOLD)
         if fix is not None:
             self.fix = [unsigned(value, 32) for value in fix]
             self.receiver = [wrap(value, 32) for value in fix[:3]]
@@ -761,7 +789,7 @@ class OrbitPropagator:
         rates = [sat32(((second["frequencies"][w] - first["frequencies"][w]) * k_rate) >> 16)
                  for w in range(4)]
 
-        self.update_loops(control, registers.get(REG_LOOP_GAIN, 0), residuals)
+        self.update_loops(control, registers.get(REG_LOOP_GAIN, 0), residuals, held)
 
         advance = first["advance"]
         words_out = []
@@ -778,13 +806,19 @@ class OrbitPropagator:
         self.last = (first, second)
         return self.words
 
-    def update_loops(self, control, gains, residuals):
-        """Second-order loop update per carrier (all 32-bit saturating)."""
+    def update_loops(self, control, gains, residuals, held=False):
+        """Second-order loop update per carrier (all 32-bit saturating).
+
+        `held` is set when this strobe's snapshot or the one before has HOLD set. The strobe's
+        residuals are then dropped for good and the integrators and trims keep their values.
+        """
         if not control & CONTROL_LOOPS:
             self.integrator_t = [0, 0]
             self.integrator_f = [0, 0]
             self.trim_t = [0, 0]
             self.trim_f = [0, 0]
+            return
+        if held:
             return
         kp_t = gains & 0x1F
         ki_t = (gains >> 5) & 0x1F

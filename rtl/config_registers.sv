@@ -45,7 +45,7 @@ module config_registers
   localparam logic [19:0] ADDR_K_F_DL_B     = 20'h0000D;
 
   // writable registers
-  logic [1:0]             control;
+  logic [2:0]             control;
   logic [20:0]            slot_period;
   logic [31:0]            slot_time_lo;
   logic [15:0]            slot_time_hi;
@@ -65,7 +65,7 @@ module config_registers
 
   always_ff @(posedge clk_div2) begin
     if (rst_core) begin
-      control      <= 2'b01;
+      control      <= 3'b001;
       slot_period  <= SLOT_PERIOD_RESET;
       slot_time_lo <= 32'd4294967;
       slot_time_hi <= '0;
@@ -85,7 +85,7 @@ module config_registers
     end else if (write) begin
       // single registers
       case (address)
-        ADDR_CONTROL:      control      <= write_data[1:0];
+        ADDR_CONTROL:      control      <= write_data[2:0];
         ADDR_SLOT_PERIOD:  slot_period  <= write_data[20:0];
         ADDR_SLOT_TIME_LO: slot_time_lo <= write_data;
         ADDR_SLOT_TIME_HI: slot_time_hi <= write_data[15:0];
@@ -255,6 +255,7 @@ module config_registers
   // fields seen by the units
   assign cfg.manual       = control[0];
   assign cfg.loops        = control[1];
+  assign cfg.hold         = control[2];
   assign cfg.slot_period  = slot_period;
   assign cfg.slot_time    = {slot_time_hi, slot_time_lo};
   assign cfg.k_rate       = k_rate;

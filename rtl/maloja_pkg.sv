@@ -27,7 +27,10 @@ package maloja_pkg;
   } corr_word_t;
 
   // registers that the units read
+  // HOLD is placed first, so that every other field keeps the bit positions that it has in the released
+  // netlist.
   typedef struct packed {
+    logic        hold;
     logic        manual;
     logic        loops;
     logic [20:0] slot_period;

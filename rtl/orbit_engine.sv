@@ -7,6 +7,7 @@ module orbit_engine
   input  logic        rst,
   input  logic        start,
   input  config_t     settings,
+  input  logic        loops_held,
   input  corr_word_t  manual_words [4],
   input  logic [15:0] resid_t [2],
   input  logic [15:0] resid_f [2],
@@ -676,7 +677,7 @@ module orbit_engine
           end
         end
         OP_LOOP: begin
-          if (!settings.loops || error_fresh[loop_carrier])
+          if (!settings.loops || (error_fresh[loop_carrier] && !loops_held))
             case (instruction.arg[1:0])
               2'd0:    integral_t[loop_carrier] <= loop_value;
               2'd1:    trim_t[loop_carrier] <= loop_value;

@@ -145,6 +145,19 @@ module orbit_propagator
       settings <= cfg;
   end
 
+  // keep HOLD of the previous strobe
+  // Residuals reach the loops two strobes after the slot that they measure, so a strobe also drops
+  // them when the snapshot before it had HOLD set. The copy is taken when a computation ends, since
+  // the snapshot follows cfg again from then on.
+  logic hold_previous;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_core)
+      hold_previous <= 1'b0;
+    else if (engine_done)
+      hold_previous <= settings.hold;
+  end
+
   // store the ephemeris in two macros
   logic        ram_enable;
   logic        ram_write;
@@ -222,6 +235,7 @@ module orbit_propagator
     .rst            (rst_core),
     .start          (engine_start),
     .settings       (settings),
+    .loops_held     (settings.hold || hold_previous),
     .manual_words   (manual_words),
     .resid_t        (resid_t),
     .resid_f        (resid_f),

@@ -348,8 +348,8 @@ module config_port_tb;
     logic [31:0] sync [$];
 
     write_registers(20'h00001, '{32'hFFFF_FFFE, 32'h0});
-    expect_register(20'h00001, 32'h2);
-    if (cfg.manual !== 1'b0 || cfg.loops !== 1'b1)
+    expect_register(20'h00001, 32'h6);
+    if (cfg.manual !== 1'b0 || cfg.loops !== 1'b1 || cfg.hold !== 1'b1)
       fail("CONTROL fields");
     write_registers(20'h00004, '{32'h89AB_CDEF, 32'hFFFF_1234, 32'h0BAD_F00D, 32'h0800_0005, 32'hFFFF_FFF3,
                                  32'h000F_FFFF});

@@ -218,6 +218,7 @@ module orbit_propagator_tb;
       REG_CONTROL: begin
         cfg.manual <= value[0];
         cfg.loops  <= value[1];
+        cfg.hold   <= value[2];
       end
       REG_SLOT_PERIOD:  cfg.slot_period <= value[20:0];
       REG_SLOT_TIME_LO: cfg.slot_time[31:0] <= value;
@@ -490,6 +491,53 @@ module orbit_propagator_tb;
     check_loop_words("loops off");
   endtask
 
+  // Each strobe brings new residuals, so a residual applied at a wrong strobe shows in the trims.
+  task automatic test_hold();
+    int          cycles;
+    logic [19:0] gains;
+    logic [2:0]  control [];
+    bit          hold_previous;
+    run_case("tests/cases/orbit_receding.hex");
+    gains = {5'd3, 5'd6, 5'd2, 5'd4};
+    write_register(REG_LOOP_GAIN, {12'd0, gains});
+    control = '{3'b010, 3'b110, 3'b010, 3'b010, 3'b110, 3'b110, 3'b010, 3'b010, 3'b100, 3'b110, 3'b010,
+                3'b010, 3'b111, 3'b010, 3'b010, 3'b001, 3'b010, 3'b101, 3'b000, 3'b010};
+    integral_t_model = '{0, 0};
+    integral_f_model = '{0, 0};
+    trim_t_model = '{0, 0};
+    trim_f_model = '{0, 0};
+    hold_previous = 1'b0;
+    for (int round = 0; round < control.size(); round++) begin
+      string what;
+      what = $sformatf("hold round %0d control %03b", round, control[round]);
+      write_register(REG_CONTROL, 32'(control[round]));
+      resid_t[0] = 16'(37 * round - 300);
+      resid_f[0] = 16'(1000 - 211 * round);
+      resid_t[1] = 16'(5 - 13 * round);
+      resid_f[1] = 16'(97 * round + 11);
+      resid_fresh = round == 3 ? 2'b01 : 2'b11;
+      resend_fix();
+      run_strobe(cycles);
+
+      // follow the loop rule
+      if (control[round][0]) begin
+        for (int w = 0; w < 4; w++)
+          check($sformatf("%s manual word %0d", what, w), words[w].advance, 32'h0);
+      end else begin
+        if (!control[round][1]) begin
+          integral_t_model = '{0, 0};
+          integral_f_model = '{0, 0};
+          trim_t_model = '{0, 0};
+          trim_f_model = '{0, 0};
+        end else if (!control[round][2] && !hold_previous) begin
+          loop_model(resid_fresh, gains);
+        end
+        check_loop_words(what);
+      end
+      hold_previous = control[round][2];
+    end
+  endtask
+
   task automatic test_manual();
     int cycles;
     logic [43:0] report;
@@ -705,6 +753,7 @@ module orbit_propagator_tb;
     case (test_name)
       "cases":     test_cases();
       "loops":     test_loops();
+      "hold":      test_hold();
       "manual":    test_manual();
       "gnss":      test_gnss();
       "ephemeris": test_ephemeris();

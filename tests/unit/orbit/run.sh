@@ -10,7 +10,7 @@ sources="rtl/maloja_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/ephemeris_ram.s
   rtl/models/fakeram_256x64.v rtl/gnss_fifo.sv rtl/gnss_fix_collector.sv rtl/orbit_mac.sv
   rtl/orbit_engine.sv rtl/orbit_propagator.sv
   tests/unit/common/ICGx2_ASAP7_75t_R.v tests/unit/orbit/orbit_propagator_tb.sv"
-tests=${*:-cases loops manual gnss links ephemeris reset}
+tests=${*:-cases loops hold manual gnss links ephemeris reset}
 
 echo "== building"
 if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style --assert \
