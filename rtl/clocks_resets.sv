@@ -77,7 +77,7 @@ module clocks_resets (
 
   // Give every unit its own copy of the core and RF resets, one clk_core cycle later, so that each reset
   // tree spans one unit. Every copy releases on the same edge, so the units stay aligned with each other
-  // and with the divider. The ports are gated with rst_core itself, which asserts at once.
+  // and with the divider. The ports are gated with rst_port, below.
   logic rst_divider;
 
   (* keep *) always_ff @(posedge clk_core) rst_divider <= rst_core;

@@ -15,6 +15,7 @@ module dl_read_schedule
   output logic        dl_rd_en,
   output logic [1:0]  dl_rd_stream,
   output logic        read_first,
+  output logic [1:0]  first_epoch [4],
   output logic        read_load,
   output logic [31:0] read_frequency,
   output logic [31:0] read_rate
@@ -69,6 +70,26 @@ module dl_read_schedule
       strobe_seen   <= strobe_toggle;
       first_pending <= first_now & ~read_mask;
       load_pending  <= load_now;
+    end
+  end
+
+  // count slots at each stream's first read
+  // A carrier pairs the windows that first reads after the same strobe close, so each stream keeps the
+  // slot count of its last first read. The count outlives rf_rst_n, which can drop a read first beat.
+  logic [1:0] slot_epoch;
+  logic [1:0] epoch_now;
+
+  assign epoch_now = slot_epoch + {1'b0, new_slot};
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_core) begin
+      slot_epoch <= 2'd0;
+      for (int s = 0; s < 4; s++)
+        first_epoch[s] <= 2'd0;
+    end else begin
+      slot_epoch <= epoch_now;
+      if (read_now && first_now[next_stream])
+        first_epoch[next_stream] <= epoch_now;
     end
   end
 

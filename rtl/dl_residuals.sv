@@ -6,6 +6,7 @@ module dl_residuals #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic [3:0]              close,
+  input  logic [1:0]              first_epoch [4],
   input  logic [15:0]             early [4],
   input  logic [15:0]             late [4],
   input  logic signed [WIDTH-1:0] peak_c1_i [4],
@@ -41,6 +42,7 @@ module dl_residuals #(
   // take the closing window's peak
   logic                    record_valid;
   logic [1:0]              record_stream;
+  logic [1:0]              record_epoch;
   logic [15:0]             record_early;
   logic [15:0]             record_late;
   logic signed [WIDTH-1:0] record_c1_i;
@@ -60,6 +62,7 @@ module dl_residuals #(
   always_ff @(posedge clk) begin
     if (|close) begin
       record_stream <= {close[3] || close[2], close[3] || close[1]};
+      record_epoch  <= '0;
       record_early  <= '0;
       record_late   <= '0;
       record_c1_i   <= '0;
@@ -68,6 +71,7 @@ module dl_residuals #(
       record_c2_q   <= '0;
       for (int s = 0; s < 4; s++) begin
         if (close[s]) begin
+          record_epoch <= first_epoch[s];
           record_early <= early[s];
           record_late  <= late[s];
           record_c1_i  <= peak_c1_i[s];
@@ -135,27 +139,37 @@ module dl_residuals #(
 
   // carry the timing term beside the multiplier
   logic [1:0]         product_stream [STAGES];
+  logic [1:0]         product_epoch [STAGES];
   logic signed [16:0] timing_term [STAGES];
 
   always_ff @(posedge clk) begin
     product_stream[0] <= record_stream;
+    product_epoch[0]  <= record_epoch;
     timing_term[0]    <= $signed({1'b0, record_late}) - $signed({1'b0, record_early});
     for (int i = 1; i < STAGES; i++) begin
       product_stream[i] <= product_stream[i-1];
+      product_epoch[i]  <= product_epoch[i-1];
       timing_term[i]    <= timing_term[i-1];
     end
   end
 
   // Per-stream terms of the last closed window. The terms need no reset, because a carrier
   // reads them only after both of its streams have written them.
+  // A window pairs only with its partner's window of the same slot count. A close of another count
+  // drops the partner's waiting window, so a stream that lost a first beat cannot pair across slots.
   logic signed [16:0]           stream_timing [4];
   logic signed [TERM_WIDTH-1:0] stream_frequency [4];
+  logic [1:0]                   stream_epoch [4];
   logic [3:0]                   stream_closed;
   logic [3:0]                   stream_done;
   logic [1:0]                   carrier_ready;
+  logic [1:0]                   closing_stream;
+  logic [1:0]                   partner_stream;
 
-  assign carrier_ready = {&stream_closed[3:2], &stream_closed[1:0]};
-  assign stream_done   = {carrier_ready[1], carrier_ready[1], carrier_ready[0], carrier_ready[0]};
+  assign carrier_ready  = {&stream_closed[3:2], &stream_closed[1:0]};
+  assign stream_done    = {carrier_ready[1], carrier_ready[1], carrier_ready[0], carrier_ready[0]};
+  assign closing_stream = product_stream[STAGES-1];
+  assign partner_stream = closing_stream ^ 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -163,15 +177,27 @@ module dl_residuals #(
     end else begin
       stream_closed <= stream_closed & ~stream_done;
       if (stage_valid[STAGES-1]) begin
-        stream_closed[product_stream[STAGES-1]] <= 1'b1;
+        stream_closed[closing_stream] <= 1'b1;
+        if (stream_epoch[partner_stream] != product_epoch[STAGES-1])
+          stream_closed[partner_stream] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[STAGES-1]) begin
-      stream_timing[product_stream[STAGES-1]]    <= timing_term[STAGES-1];
-      stream_frequency[product_stream[STAGES-1]] <= frequency_term;
+      stream_timing[closing_stream]    <= timing_term[STAGES-1];
+      stream_frequency[closing_stream] <= frequency_term;
+    end
+  end
+
+  // The counts reset, so that a stream that has not closed yet compares known bits.
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      for (int s = 0; s < 4; s++)
+        stream_epoch[s] <= 2'd0;
+    end else if (stage_valid[STAGES-1]) begin
+      stream_epoch[closing_stream] <= product_epoch[STAGES-1];
     end
   end
 

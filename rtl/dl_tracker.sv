@@ -53,6 +53,7 @@ module dl_tracker
   // FIFO read schedule
   logic        buffer_pop;
   logic        read_first;
+  logic [1:0]  first_epoch [4];
   logic        read_load;
   logic [31:0] read_frequency;
   logic [31:0] read_rate;
@@ -70,6 +71,7 @@ module dl_tracker
     .dl_rd_en       (dl_rd_en),
     .dl_rd_stream   (dl_rd_stream),
     .read_first     (read_first),
+    .first_epoch    (first_epoch),
     .read_load      (read_load),
     .read_frequency (read_frequency),
     .read_rate      (read_rate)
@@ -200,6 +202,7 @@ module dl_tracker
     .clk         (clk_core),
     .rst         (rst_core),
     .close       (close),
+    .first_epoch (first_epoch),
     .early       (early),
     .late        (late),
     .peak_c1_i   (peak_c1_i),

@@ -225,7 +225,6 @@ module orbit_engine
   logic [1:0]   a_index;
   logic [1:0]   b_index;
   logic [5:0]   iteration;
-  logic         manual_last;
 
   // datapath registers
   logic [47:0]         t_next;
@@ -606,7 +605,6 @@ module orbit_engine
   end
 
   // assemble the word fields
-  // These fields are the readback in manual mode, which can follow reset directly, so they reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       advance_dl <= '0;
@@ -647,7 +645,6 @@ module orbit_engine
       fix_time    <= '0;
       ta          <= '0;
       range_rate  <= '0;
-      manual_last <= 1'b0;
       for (int n = 0; n < 3; n++)
         receiver[n] <= '0;
       for (int n = 0; n < 2; n++) begin
@@ -671,7 +668,7 @@ module orbit_engine
         end
         OP_TIME: begin
           if (settings.manual) begin
-            manual_last <= 1'b1;
+            t_next <= time_later;
             for (int n = 0; n < 4; n++)
               words[n] <= manual_words[n];
           end
@@ -692,30 +689,49 @@ module orbit_engine
             range_rate <= acc[79:48];
         end
         OP_FINISH: begin
-          t_next      <= time_later;
-          words[0]    <= {advance_ul[0], freq[0], rate[0]};
-          words[1]    <= {advance_ul[1], freq[1], rate[1]};
-          words[2]    <= {advance_dl, freq[2], rate[2]};
-          words[3]    <= {advance_dl, freq[3], rate[3]};
-          manual_last <= 1'b0;
+          t_next   <= time_later;
+          words[0] <= {advance_ul[0], freq[0], rate[0]};
+          words[1] <= {advance_ul[1], freq[1], rate[1]};
+          words[2] <= {advance_dl, freq[2], rate[2]};
+          words[3] <= {advance_dl, freq[3], rate[3]};
         end
         default: ;
       endcase
     end
   end
 
-  // show the last computed words
-  always_comb begin
-    if (manual_last) begin
-      computed_words[0] = {advance_ul[0], freq[0], rate[0]};
-      computed_words[1] = {advance_ul[1], freq[1], rate[1]};
-      computed_words[2] = {advance_dl, freq[2], rate[2]};
-      computed_words[3] = {advance_dl, freq[3], rate[3]};
-    end else begin
-      for (int n = 0; n < 4; n++)
-        computed_words[n] = words[n];
+  // keep the last computed words
+  // The readback changes only when a computation completes, since the working registers above change
+  // one step at a time while it runs. The two downlink words share one advance.
+  logic signed [31:0] shown_advance_ul [2];
+  logic signed [31:0] shown_advance_dl;
+  logic signed [31:0] shown_freq [4];
+  logic signed [31:0] shown_rate [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shown_advance_dl <= '0;
+      for (int n = 0; n < 2; n++)
+        shown_advance_ul[n] <= '0;
+      for (int n = 0; n < 4; n++) begin
+        shown_freq[n] <= '0;
+        shown_rate[n] <= '0;
+      end
+    end else if (execute && instruction.op == OP_FINISH) begin
+      shown_advance_dl <= advance_dl;
+      for (int n = 0; n < 2; n++)
+        shown_advance_ul[n] <= advance_ul[n];
+      for (int n = 0; n < 4; n++) begin
+        shown_freq[n] <= freq[n];
+        shown_rate[n] <= rate[n];
+      end
     end
   end
+
+  assign computed_words[0] = {shown_advance_ul[0], shown_freq[0], shown_rate[0]};
+  assign computed_words[1] = {shown_advance_ul[1], shown_freq[1], shown_rate[1]};
+  assign computed_words[2] = {shown_advance_dl, shown_freq[2], shown_rate[2]};
+  assign computed_words[3] = {shown_advance_dl, shown_freq[3], shown_rate[3]};
 
   assign adv_report  = ta[43:0];
   assign gnss_fix[0] = receiver[0];

@@ -225,10 +225,10 @@ module orbit_propagator
   // compute the words
   corr_word_t manual_words [4];
 
-  assign manual_words[0] = cfg.manual_ul_a;
-  assign manual_words[1] = cfg.manual_ul_b;
-  assign manual_words[2] = cfg.manual_dl_a;
-  assign manual_words[3] = cfg.manual_dl_b;
+  assign manual_words[0] = settings.manual_ul_a;
+  assign manual_words[1] = settings.manual_ul_b;
+  assign manual_words[2] = settings.manual_dl_a;
+  assign manual_words[3] = settings.manual_dl_b;
 
   orbit_engine u_engine (
     .clk            (clk_div4),

@@ -150,65 +150,27 @@ module slot_controller
     end
   end
 
-  // uplink word queues
-  // A push into a full queue drops the head, so the queue keeps the two newest words.
-  // The pop comes late from the clk_div2 word latch, so both outcomes are formed from local state
-  // and the pop only picks one at the flop. The tail takes every pushed word, because its content
-  // matters only while the queue holds two.
-  corr_word_t queue_head [2];
-  corr_word_t queue_tail [2];
-  logic [1:0] queue_count [2];
+  // uplink word buffers
+  // Each carrier keeps one waiting word, and a new word replaces it, so a slot start takes the word of
+  // the newest strobe. The pop comes late from the word latch, so it only clears the valid flag.
+  corr_word_t waiting_word [2];
+  logic [1:0] waiting_valid;
 
-  for (genvar c = 0; c < 2; c++) begin : g_queue
-    logic       push;
-    corr_word_t head_stay;
-    corr_word_t head_pop;
-    logic [1:0] count_stay;
-    logic [1:0] count_pop;
-
-    assign push = done_event;
-
-    // prepare the next state without a pop
-    always_comb begin
-      head_stay = queue_head[c];
-      if (push && queue_count[c] == 2'd0)
-        head_stay = prop_words[c];
-      else if (push && queue_count[c] == 2'd2)
-        head_stay = queue_tail[c];
-
-      count_stay = queue_count[c];
-      if (push && queue_count[c] != 2'd2)
-        count_stay = queue_count[c] + 2'd1;
-    end
-
-    // prepare the next state with a pop
-    // An empty queue ignores the pop.
-    always_comb begin
-      if (queue_count[c] == 2'd0) begin
-        head_pop  = head_stay;
-        count_pop = count_stay;
-      end else begin
-        head_pop  = push && queue_count[c] == 2'd1 ? prop_words[c] : queue_tail[c];
-        count_pop = push ? queue_count[c] : queue_count[c] - 2'd1;
-      end
-    end
-
-    // select with the pop
+  for (genvar c = 0; c < 2; c++) begin : g_buffer
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        queue_head[c]  <= '0;
-        queue_tail[c]  <= '0;
-        queue_count[c] <= 2'd0;
-      end else begin
-        queue_head[c]  <= ul_word_pop[c] ? head_pop : head_stay;
-        queue_count[c] <= ul_word_pop[c] ? count_pop : count_stay;
-        if (push)
-          queue_tail[c] <= prop_words[c];
+        waiting_word[c]  <= '0;
+        waiting_valid[c] <= 1'b0;
+      end else if (done_event) begin
+        waiting_word[c]  <= prop_words[c];
+        waiting_valid[c] <= 1'b1;
+      end else if (ul_word_pop[c]) begin
+        waiting_valid[c] <= 1'b0;
       end
     end
 
-    assign ul_word[c]       = queue_head[c];
-    assign ul_word_valid[c] = queue_count[c] != 2'd0;
+    assign ul_word[c]       = waiting_word[c];
+    assign ul_word_valid[c] = waiting_valid[c];
   end
 
 endmodule

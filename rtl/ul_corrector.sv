@@ -16,7 +16,7 @@ module ul_corrector (
   input  logic                   bb_ul_tvalid,
   output logic                   bb_ul_tready,
 
-  // carrier word queues
+  // carrier word buffers
   input  maloja_pkg::corr_word_t ul_word [2],
   input  logic [1:0]             ul_word_valid,
   output logic [1:0]             ul_word_pop,

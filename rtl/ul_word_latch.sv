@@ -10,7 +10,7 @@ module ul_word_latch (
   input  logic                 sample_tuser,
   input  logic                 sample_first,
 
-  // carrier queues
+  // carrier word buffers
   input  maloja_pkg::corr_word_t ul_word [2],
   input  logic [1:0]           ul_word_valid,
   output logic [1:0]           ul_word_pop,
@@ -59,7 +59,7 @@ module ul_word_latch (
   logic       fresh [2];
   logic [1:0] used [2];
 
-  // prepare both queue heads
+  // prepare both waiting words
   logic [7:0] head_advance [2];
   logic [8:0] head_retard [2];
   logic       head_range_error [2];
@@ -146,7 +146,7 @@ module ul_word_latch (
   end
 
   // pop in the take cycle
-  // A registered pop would meet a push into a full queue one cycle late and lose the next word.
+  // A registered pop would come one cycle late and clear a word pushed in the take cycle.
   assign ul_word_pop = taken ? (2'b01 << carrier) : 2'b00;
 
   // flag the status events

@@ -112,7 +112,7 @@ module slot_controller_tb;
 
   // propagator model on clk_div4
   // It answers each start after prop_delay clk_div4 cycles, and in the stress phase also sends
-  // extra results at random, so that the queues fill and overflow.
+  // extra results at random, so that waiting words are replaced.
   int  prop_delay = 200;
   bit  extra_results = 1'b0;
   bit  start_seen = 1'b0;
@@ -170,7 +170,7 @@ module slot_controller_tb;
   int         next_strobe = 0;
   int         strobes = 0;
   int         late_slots = 0;
-  int         queue_drops = 0;
+  int         replaced_words = 0;
   bit         ref_done_seen;
   bit         ref_dl_pending;
   bit         ref_first;
@@ -185,7 +185,7 @@ module slot_controller_tb;
   logic [15:0] ref_resid_f [2];
   corr_word_t ref_dl [2];
   bit [1:0]   ref_dl_fresh;
-  corr_word_t ref_queue [2][$];
+  corr_word_t ref_waiting [2][$];
 
   task automatic reset_reference();
     ref_done_seen     = 1'b0;
@@ -202,8 +202,8 @@ module slot_controller_tb;
     ref_resid_f       = '{default: '0};
     ref_dl            = '{default: '0};
     ref_dl_fresh      = '0;
-    ref_queue[0].delete();
-    ref_queue[1].delete();
+    ref_waiting[0].delete();
+    ref_waiting[1].delete();
   endtask
 
   initial reset_reference();
@@ -281,16 +281,16 @@ module slot_controller_tb;
         ref_resid_pending = ref_resid_pending | resid_pulse;
       end
 
-      // queues, pop before push
+      // one waiting word a carrier, pop before push
       for (int c = 0; c < 2; c++) begin
-        if (pops[c] && ref_queue[c].size() != 0)
-          void'(ref_queue[c].pop_front());
+        if (pops[c] && ref_waiting[c].size() != 0)
+          void'(ref_waiting[c].pop_front());
         if (done_event) begin
-          if (ref_queue[c].size() == 2) begin
-            void'(ref_queue[c].pop_front());
-            queue_drops++;
+          if (ref_waiting[c].size() != 0) begin
+            void'(ref_waiting[c].pop_front());
+            replaced_words++;
           end
-          ref_queue[c].push_back(words_now[c]);
+          ref_waiting[c].push_back(words_now[c]);
         end
       end
     end
@@ -318,9 +318,9 @@ module slot_controller_tb;
       for (int c = 0; c < 2; c++) begin
         if (prop_resid_t[c] !== ref_resid_t[c] || prop_resid_f[c] !== ref_resid_f[c])
           fail($sformatf("residuals of carrier %0d at edge %0d", c, edge_number));
-        if (ul_word_valid[c] !== (ref_queue[c].size() != 0))
+        if (ul_word_valid[c] !== (ref_waiting[c].size() != 0))
           fail($sformatf("ul_word_valid[%0d] %0d at edge %0d", c, ul_word_valid[c], edge_number));
-        else if (ul_word_valid[c] && ul_word[c] !== ref_queue[c][0])
+        else if (ul_word_valid[c] && ul_word[c] !== ref_waiting[c][0])
           fail($sformatf("ul_word[%0d] at edge %0d", c, edge_number));
       end
     end
@@ -444,7 +444,7 @@ module slot_controller_tb;
       fail($sformatf("prop_resid_fresh %b a slot after a pulse in the strobe cycle", prop_resid_fresh));
     $display("%0t residuals checked", $time);
 
-    // queues under extra results and random pops
+    // waiting words under extra results and random pops
     extra_results = 1'b1;
     pop_chance = 30;
     repeat (6) @(posedge strobe);
@@ -455,7 +455,7 @@ module slot_controller_tb;
     extra_results = 1'b0;
     pop_chance = 40;
     repeat (2) @(posedge strobe);
-    $display("%0t queues checked, %0d full-queue drops", $time, queue_drops);
+    $display("%0t waiting words checked, %0d replaced", $time, replaced_words);
 
     // reset in mid-slot, then normal slots again
     #1234.5;
@@ -466,9 +466,9 @@ module slot_controller_tb;
     $display("%0t reset in mid-slot checked", $time);
     #1;
 
-    if (strobes < 40 || late_slots < 2 || queue_drops < 4 || bb_slots != strobes)
-      fail($sformatf("too little covered: %0d strobes, %0d late, %0d drops, %0d bb_slot", strobes, late_slots,
-                     queue_drops, bb_slots));
+    if (strobes < 40 || late_slots < 2 || replaced_words < 4 || bb_slots != strobes)
+      fail($sformatf("too little covered: %0d strobes, %0d late, %0d replaced, %0d bb_slot", strobes, late_slots,
+                     replaced_words, bb_slots));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -569,6 +569,9 @@ module orbit_propagator_tb;
       errors++;
       $display("MISMATCH a write at the strobe edge was used at once");
     end
+
+    // send the fix again, since the manual strobe took it and advanced T_NEXT
+    resend_fix();
     run_strobe(cycles);
     for (int n = 0; n < 12; n++)
       check($sformatf("word %0d after manual", n), field_of(words[n / 3], n % 3), baseline[n]);
