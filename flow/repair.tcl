@@ -25,10 +25,10 @@ switch $wires {
         global_route -congestion_iterations 100
         estimate_parasitics -global_routing
         global_route -start_incremental
-        # The whole hold margin of the ECO stages, 5 ps, and 3 ps for the move from global routes to
-        # extracted wires: run 13's routed database still needed 490 hold buffers after repair at 5 ps on
-        # placed wires
-        set margin 8.0
+        # The hold ECO's margin of 5 ps, 4.8 ps for the move from global routes to extracted wires (the 5th
+        # percentile of run 14's endpoints) and 3 ps to spare: at 8 ps, run 14 left 153 endpoints under 5 ps
+        # after routing
+        set margin 13.0
     }
     default {
         error "REPAIR_WIRES is '$wires', not placement or global_routing"
