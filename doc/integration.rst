@@ -85,8 +85,9 @@ bb_clk
 ``bb_clk`` is clk_div2 (552.96 MHz, 1808.45 ps) forwarded to L1. A clock gate beside the west ports passes
 every second ``clk_core`` edge, and ``bb_clk`` leaves the block on the west edge (y = 71.44 um). Its rising
 edges are ``clk_core`` rising edges, and it is high for half a ``clk_core`` period only (25% duty cycle), so L1
-must use the rising edge alone. While ``rst_n`` is asserted the gate passes every edge, so ``bb_clk`` runs at
-the ``clk_core`` rate until the core leaves reset. In test mode it follows ``clk_core``.
+must use the rising edge alone. From the third ``clk_core`` edge after ``rst_n`` falls until the core leaves
+reset, the gate passes every edge, so ``bb_clk`` runs at the ``clk_core`` rate. In test mode it follows
+``clk_core``.
 
 Every ``bb_*`` and ``cfg_*`` port is timed against ``bb_clk`` at its pin, in the block's constraints and in the
 views. L1 must launch the inputs and capture the outputs with ``bb_clk`` as it arrives at the pin, and its own
@@ -116,8 +117,9 @@ Resets
 ------
 
 The three resets are active low and asynchronous. Each is released into its own domain through a two-flop
-synchronizer, so you may release it on any edge. A structure that spans two domains stays idle until both
-of its sides are out of reset, so no order between the resets is required.
+synchronizer, so you may release it on any edge. Each port stays idle until the logic behind it is out of
+reset, and words taken before the far side of a FIFO leaves reset wait in it, so no order between the resets
+is required.
 
 ==============  ======================================================  =========================
 Reset           What it resets                                          Minimum low time

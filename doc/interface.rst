@@ -48,8 +48,8 @@ Number the clk_core rising edges after ``rst_n`` is released so that edge 0 is t
 core logic leaves reset. clk_div2 rises at every even edge and clk_div4 at every edge that is a multiple of 4.
 The slot counter starts at 0 on edge 0, so a slot starts at edge ``k * SLOT_PERIOD``. Because ``SLOT_PERIOD``
 is a multiple of 36, every slot starts on an edge where clk_core, clk_div2, clk_div4 and ``bb_clk`` all rise.
-While the core domain is in reset, both divided clocks run at the clk_core rate so that their synchronous
-resets take effect.
+From the third clk_core edge after ``rst_n`` falls until the core leaves reset, both divided clocks run at the
+clk_core rate, so that their synchronous resets take effect.
 
 In test mode (``test_mode`` = 1) every clock gate passes clk_core.
 
@@ -88,12 +88,21 @@ The effect of each reset alone:
   state. ``rf_ul_valid`` falls at once. On the core side ``bb_ul_tready`` falls on a clk_div2 edge two or
   three edges later, and no FIFO is read after that edge. A downlink beat that is already offered on
   ``bb_dl`` stays valid until it is taken. Other words already read from the FIFOs are dropped, and their
-  samples still advance the phase of their stream. Correction words, accumulators and registers are kept.
+  samples still advance the phase of their stream. The tracker windows on either side of a dropped ``tuser``
+  beat give free results. Correction words, accumulators and registers are kept.
 * ``gnss_rst_n`` empties the GNSS FIFO and drops a partly received fix. ``gnss_ready`` falls at once. The
-  propagator keeps the last complete fix.
+  propagator keeps the last complete fix that has left the FIFO. A fix whose last word was accepted but is
+  still in the FIFO is dropped with it. A fix is certain to be kept when ``gnss_rst_n`` falls 3 clk_gnss
+  cycles or more after the edge that accepted its last word. That word is read from the FIFO at most 16
+  clk_core cycles after that edge, because the first clk_div4 edge after it can miss the write pointer, two
+  more pass the pointer through the synchronizer, and the fourth reads the word. The reset holds the read side
+  from the second clk_core edge after ``gnss_rst_n`` falls, so a fall more than 14 clk_core cycles (12.66 ns)
+  after the last word comes too late to stop that read. Three clk_gnss cycles (18.33 ns) are more than that,
+  and two (12.22 ns) are not.
 
-After a reset ends, each port stays idle (ready and valid low) until both sides of its structure are out of
-reset. A transfer offered on the first edge after that is accepted normally.
+After a reset ends, each port stays idle (ready and valid low) until the logic behind it is out of reset.
+Words taken before the far side of a FIFO leaves reset wait in it. A transfer offered on the first edge after
+that is accepted normally.
 
 Ports
 -----
@@ -165,16 +174,18 @@ There are four words: uplink carrier A, uplink carrier B, downlink carrier A and
 polarizations of a carrier share their carrier's word. The downlink advance field is reported only.
 
 The integer advance of a word is ``A = clamp(advance[31:16], -64, +64)``. An advance outside that range
-sets ``STATUS.ADV_RANGE``.
+sets ``STATUS.ADV_RANGE`` at each uplink beat whose carrier holds such a word. Downlink words never set it.
 
 Baseband uplink
 ---------------
 
 L1 sends the four streams in strict rotation 0, 1, 2, 3, 0, ... and starts a slot in all four streams in one
-rotation, so that word k of every stream is written to the same FIFO address. A beat out of rotation is
-accepted and sets ``STATUS.INTERLEAVE``. ``bb_ul_tready`` does not depend on ``bb_ul_tdest``. It is low while
-any uplink FIFO holds 80 words or more, counting the words still inside the corrector, against the RF side's
-published read pointer, so a FIFO never holds more than 80 words plus a retard of at most 32 words.
+rotation, so that word k of every stream is written to the same FIFO address. Slot starts of one stream are
+at least 128 words apart. A beat out of rotation is accepted and sets ``STATUS.INTERLEAVE``. A beat is out of
+rotation when its stream is not one more (mod 4) than that of the beat before, or not 0 for the first beat
+after ``rst_n``. ``bb_ul_tready`` does not depend on ``bb_ul_tdest``. It is low while any uplink FIFO holds
+80 words or more, counting the words still inside the corrector, against the RF side's published read pointer,
+so a FIFO never holds more than 80 words plus a retard of at most 32 words.
 
 Uplink processing
 ~~~~~~~~~~~~~~~~~
@@ -284,12 +295,14 @@ word is dropped in all four streams and ``STATUS.DL_OVERFLOW`` is set, so the st
 The core side reads one word per clk_div2 cycle from the non-empty FIFOs in rotation 0, 1, 2, 3, while the
 output can take it. ``bb_dl_tready`` low stops the reads but never the RF side. Each word is split into two
 samples, each is derotated, and the pair is sent as one beat with ``bb_dl_tdest`` set to its stream. The first
-beat of each stream read after a slot strobe has ``bb_dl_tuser`` set. From the FIFO read to the beat at the
-port takes at most 16 clk_core cycles.
+beat of each stream read after a slot strobe has ``bb_dl_tuser`` set. For a beat read after the port last
+held a beat back (``bb_dl_tvalid`` high and ``bb_dl_tready`` low), from the FIFO read to the beat at the port
+takes at most 16 clk_core cycles.
 
 **Derotator.** Each stream has its own phase accumulator, updated as on the uplink. Its load sample is the
 first sample of the ``tuser`` beat, if the carrier's downlink word became active at that strobe, with
-``adj`` = 0 and ``step`` = frequency. The sample is multiplied by e^(-j theta):
+``adj`` = 0 and ``step`` = frequency. A sample uses the frequency and rate of the words that were active when
+its FIFO word was read. The sample is multiplied by e^(-j theta):
 
 .. code-block:: text
 
@@ -323,7 +336,8 @@ streams of carrier c have closed a window, the carrier's residuals are
    timing    e_t = sat16(sum over both streams of (L - E))
    frequency e_f = sat16(sum over both streams of ((C2q * C1i - C2i * C1q) >>> 11))
 
-They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe.
+They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe. The window
+that is open when a ``SYNC`` register is written gives free results. The next window uses the new taps.
 
 Orbit propagator
 ----------------
@@ -377,7 +391,7 @@ Strobe                    Integrators and trims
 ``LOOPS`` set, not held   updated for each carrier that has new residuals, kept for a carrier without
 ========================  =========================================================================
 
-An update forms (all 32-bit saturating):
+An update forms the following, with ``e << K`` saturated to 32 bits and the difference saturated again:
 
 .. code-block:: text
 
@@ -468,11 +482,12 @@ Status  Meaning
 ======  ==================================================================================
 
 Checks are made in the order of the table and the first failure gives the status. Status 2 is not checked for a
-packet with an unknown opcode or a count out of range. A packet with a non-zero
-status changes nothing. Status 1 counts in ``CRC_ERRORS``, the others in ``FRAME_ERRORS``. The receiver
-returns to the header state after every ``cfg_last`` and after reset. A packet whose ``cfg_last`` comes later
-than the opcode and count call for is taken whole up to ``cfg_last``, and its last word is checked as the CRC of
-every word before it. ``cfg_ready`` is low while a response waits.
+packet with an unknown opcode or a count out of range. A packet of one word is its own header and CRC word, so
+0x0000FFFF gets status 3 and any other word status 1, and the response echoes the word's count and address. A
+packet with a non-zero status changes nothing. Status 1 counts in ``CRC_ERRORS``, the others in
+``FRAME_ERRORS``. The receiver returns to the header state after every ``cfg_last`` and after reset. A packet
+whose ``cfg_last`` comes later than the opcode and count call for is taken whole up to ``cfg_last``, and its
+last word is checked as the CRC of every word before it. ``cfg_ready`` is low while a response waits.
 
 Registers
 ~~~~~~~~~
@@ -488,7 +503,7 @@ Address     Name                 Type  Reset         Function
                                                      strobe
 0x00004     SLOT_TIME_LO         RW    4294967       slot length in 2^-32 s, bits [31:0]
 0x00005     SLOT_TIME_HI         RW    0             bits [47:32]
-0x00006     K_RATE               RW    17476         2^32 / samples per slot
+0x00006     K_RATE               RW    17476         2^32 / samples per slot, signed
 0x00007     BASE_ADVANCE         RW    0             advance absorbed by L1, signed samples, 28 bits
 0x00008     EPH_SELECT           RW    0             ephemeris set, 5 bits
 0x00009     LOOP_GAIN            RW    0             KP_T [4:0], KI_T [9:5], KP_F [14:10], KI_F [19:15]
@@ -499,17 +514,19 @@ Address     Name                 Type  Reset         Function
 0x00010     CRC_ERRORS           RO    0             16-bit saturating count
 0x00011     FRAME_ERRORS         RO    0             16-bit saturating count
 0x00012     GNSS_DROPS           RO    0             16-bit saturating count
-0x00014     ADV_REPORT           RO    0             TA [43:16] of the last computation
-0x00015     ADV_FRACTION         RO    0             TA [15:0]
-0x00016     RANGE_RATE           RO    0             RD of the last computation (32 bits)
+0x00014     ADV_REPORT           RO    0             TA [43:16] of the latest computation, set
+                                                     while it runs
+0x00015     ADV_FRACTION         RO    0             TA [15:0], set with ``ADV_REPORT``
+0x00016     RANGE_RATE           RO    0             RD of the latest computation (32 bits), set
+                                                     while it runs
 0x00017     TRACK_A              RO    0             e_f [31:16], e_t [15:0] of carrier A
 0x00018     TRACK_B              RO    0             the same for carrier B
 0x00019     PEAK_0 to PEAK_3     RO    0             index of the peak in the window [31:16] and its
  to 0x1C                                             M [15:0], for streams 0 to 3
 0x00020     MANUAL words         RW    0             advance, frequency, rate of uplink A, uplink B,
  to 0x2B                                             downlink A, downlink B
-0x00030     WORD readback        RO    0             the last computed words, in the same order
- to 0x3B
+0x00030     WORD readback        RO    0             the last computed words, in the same order,
+ to 0x3B                                             set when the computation ends
 0x00040     GNSS_X to GNSS_TIME  RO    0             the fix in use
  to 0x43
 0x00100     SYNC_0 to SYNC_2     RW    0             sync sequence, taps 16j to 16j+15 in register
@@ -545,9 +562,14 @@ Where requests meet
 ========================================  =================================================================
 Requests                                  Outcome
 ========================================  =================================================================
-register write and slot strobe            The computation started at a strobe uses the values held at that
-                                          strobe. A write that completes in the same cycle is used from the
-                                          next strobe.
+register write and slot strobe            The registers of a write are written one at a time in address
+                                          order, the last in the ``bb_clk`` cycle in which the response word
+                                          is first offered (an ephemeris word before it). The computation
+                                          started at a strobe uses the values held at that strobe, which are
+                                          those written before its cycle. A write that completes in the same
+                                          cycle is used from the next strobe. A strobe can therefore see part
+                                          of a packet. Write a value that spans registers (``SLOT_TIME``, a
+                                          ``MANUAL`` word, an ephemeris set in use) clear of the strobe.
 ``CONTROL`` write and slot strobe         ``MANUAL``, ``LOOPS`` and ``HOLD`` are taken at the strobe with the
                                           other registers. A write that completes in the cycle of a strobe is
                                           used from the next strobe, so ``HOLD`` set in that cycle first
@@ -569,8 +591,9 @@ register write and slot strobe            The computation started at a strobe us
                                           the loop rules as usual.
 ``SLOT_PERIOD`` write and the slot        The running slot keeps its length. The new period starts at the
                                           next strobe.
-ephemeris write or read and propagator    ``cfg_ready`` stays low while a computation runs, so a computation
-                                          sees every set as it was at its start.
+ephemeris write or read and propagator    An ephemeris read or write that meets a computation waits until it
+                                          ends, and its response comes after it, so a computation sees every
+                                          set as it was at its start. ``cfg_ready`` is not lowered.
 ``STATUS`` clear and a new flag           The flag stays set.
 advance jump and FIFO writes              A skip never passes the write pointer. A retard inserts zeros and
                                           never re-reads a sample.

@@ -263,7 +263,7 @@ floorplan stage takes the outline as numbers and no longer sizes it from the net
 utilization that the netlist gives on the fixed outline, 52.9% for run 9, because it subtracts only the
 28.92 x 28.92 um of the keep-out that lies inside the core. The specification holds the die area as a goal of
 42,535 to 42,545 um2, so a sign-off run fails on a changed outline. Coordinates below are from the south-west
-corner of the core.
+corner of the die.
 
 =================================  ===========================================  ===================================
 Region                             Place                                        Reason
