@@ -193,13 +193,14 @@ Uplink processing
 Each sample x[n] of stream s is processed in the order received. The two samples of a beat are processed on
 consecutive clk_core cycles.
 
-**Word latch.** The uplink words of each carrier wait in a two-entry queue filled by the propagator. Each
-carrier keeps a flag per stream that is set when that stream has started a slot with the carrier's current
-word. At a ``tuser`` beat of stream s of carrier c:
+**Word latch.** Each carrier has a buffer of one uplink word, which the propagator fills when it delivers the
+words of a strobe. A new word replaces the one that waits, so a slot start takes the word of the newest strobe
+whose words have arrived. A take empties the buffer, and a word that arrives in the cycle of a take waits for
+the next slot start. Each carrier keeps a flag per stream that is set when that stream has started a slot
+with the carrier's current word. At a ``tuser`` beat of stream s of carrier c:
 
-* if the flag of s is set (or after reset), the carrier takes the next word from its queue and clears both
-  flags. If the queue is empty, the previous word stays, ``STATUS.UL_LATE`` of the carrier is set and the word
-  is not fresh.
+* if the flag of s is set (or after reset), the carrier takes the waiting word and clears both flags. If no
+  word waits, the previous word stays, ``STATUS.UL_LATE`` of the carrier is set and the word is not fresh.
 * the flag of s is then set. If the carrier's current word is fresh, the first sample of the beat loads the
   stream's accumulators (below).
 
@@ -328,16 +329,19 @@ stream holds samples across slots and is cleared by ``rst_n``.
 
 A stream's window runs from its ``tuser`` beat to the sample before its next ``tuser`` beat. In each window the
 tracker keeps the first sample with the largest M (the peak), with ``E = M[peak-1]`` (0 at the first sample of
-a window), ``L = M[peak+1]`` (0 if the peak is the window's last sample), and C1 and C2 at the peak. When both
-streams of carrier c have closed a window, the carrier's residuals are
+a window), ``L = M[peak+1]`` (0 if the peak is the window's last sample), and C1 and C2 at the peak. Each
+carrier pairs the windows of its two streams that were closed by ``tuser`` beats read after the same slot
+strobe, and its residuals are
 
 .. code-block:: text
 
    timing    e_t = sat16(sum over both streams of (L - E))
    frequency e_f = sat16(sum over both streams of ((C2q * C1i - C2i * C1q) >>> 11))
 
-They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe. The window
-that is open when a ``SYNC`` register is written gives free results. The next window uses the new taps.
+They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe. A window
+whose partner stream closed its window after another strobe is dropped and never summed with a window of
+another slot. The window that is open when a ``SYNC`` register is written gives free results. The next
+window uses the new taps.
 
 Orbit propagator
 ----------------
@@ -348,7 +352,8 @@ strobe. It finishes within 1,000 clk_div4 cycles. The registers that it uses are
 **Time.** The propagator keeps ``T_NEXT``, the start time of the next slot, in units of 2^-32 s (48 bits,
 zero after reset). At a strobe, if a new GNSS fix has arrived, the receiver position G is replaced by the fix
 and ``T_NEXT`` by the fix's time word shifted left by 16. The words are then computed for ``T = T_NEXT``, and
-``T_NEXT`` advances by ``SLOT_TIME``.
+``T_NEXT`` advances by ``SLOT_TIME``. A strobe with ``MANUAL`` set also takes a new fix and advances
+``T_NEXT`` by ``SLOT_TIME``, and computes nothing else.
 
 **Ephemeris.** The set chosen by ``EPH_SELECT`` holds sixteen 64-bit words. Words 0 to 11 are the coefficients
 c0 to c3 of x, y and z (word 3k + axis for ck), as signed numbers in units of 2^-24 m per s^k. Word 12 is the
@@ -408,7 +413,7 @@ resume at the second strobe whose snapshot has ``HOLD`` clear. Note that the res
 with ``HOLD`` set and ends with it clear are used, because neither of the two strobes that decide on them sees
 ``HOLD``.
 
-A strobe with ``MANUAL`` set computes nothing, so it leaves the integrators and trims as they are, whatever
+A strobe with ``MANUAL`` set computes no words, so it leaves the integrators and trims as they are, whatever
 ``LOOPS`` and ``HOLD`` hold, and the residuals that it brought are dropped. Its snapshot still counts as the
 previous one for the next strobe. After ``rst_n`` the previous snapshot counts as having ``HOLD`` clear.
 
@@ -421,7 +426,7 @@ uplink c          sat32(TA + trim_t - (BASE_ADVANCE << 16))          sat32(FREQ 
 downlink c        sat32(TA - (BASE_ADVANCE << 16))                   sat32(FREQ + trim_f), RATE
 ================  =================================================  ==========================
 
-With ``CONTROL.MANUAL`` set, the words are taken from the ``MANUAL_*`` registers instead and nothing is
+With ``CONTROL.MANUAL`` set, the words are the ``MANUAL_*`` registers as held at the strobe, and none is
 computed. ``ADV_REPORT`` shows TA of the last computation, so L1 can move ``BASE_ADVANCE`` and its frame
 timing together.
 
@@ -445,7 +450,7 @@ The slot counter counts clk_core cycles from 0 to ``SLOT_PERIOD - 1``. The strob
 * raises ``bb_slot`` for one ``bb_clk`` cycle, which begins at the strobe's edge.
 * starts the propagator.
 
-The uplink words go to the carrier queues described under uplink processing.
+The uplink words go to the carrier word buffers described under uplink processing.
 
 Configuration
 -------------
@@ -525,8 +530,8 @@ Address     Name                 Type  Reset         Function
  to 0x1C                                             M [15:0], for streams 0 to 3
 0x00020     MANUAL words         RW    0             advance, frequency, rate of uplink A, uplink B,
  to 0x2B                                             downlink A, downlink B
-0x00030     WORD readback        RO    0             the last computed words, in the same order,
- to 0x3B                                             set when the computation ends
+0x00030     WORD readback        RO    0             the words of the last completed computation,
+ to 0x3B                                             in the same order
 0x00040     GNSS_X to GNSS_TIME  RO    0             the fix in use
  to 0x43
 0x00100     SYNC_0 to SYNC_2     RW    0             sync sequence, taps 16j to 16j+15 in register
@@ -536,7 +541,8 @@ Address     Name                 Type  Reset         Function
 ==========  ===================  ====  ============  ================================================
 
 A register narrower than 32 bits reads with zeros above its field. The ``SYNC`` registers beyond
-``(CORR_TAPS + 15) / 16`` are not in the map. The ``WORD`` readback registers are not changed in manual mode.
+``(CORR_TAPS + 15) / 16`` are not in the map. The ``WORD`` readback registers change together in the cycle in
+which a computation completes, and at no other time, so a manual strobe leaves them as they are.
 
 ``CONTROL`` bits:
 
@@ -600,7 +606,7 @@ advance jump and FIFO writes              A skip never passes the write pointer.
 GNSS fix and strobe                       A fix whose last word arrives before the strobe is used at that
                                           strobe. The exact cycle at which a fix counts as arrived is free.
 two tuser beats of one carrier            The first latches the carrier's word, the second uses it. A second
-                                          tuser beat of the same stream latches the next word.
+                                          tuser beat of the same stream takes the word that waits then.
 ========================================  =================================================================
 
 Scan and test

@@ -22,7 +22,7 @@ Downlink tracker  clk_core,        FIFO read schedule, derotator, packing and ou
 (``u_downlink``)  clk_div2         peak search, timing and frequency error detectors
 Orbit propagator  clk_div4,        Ephemeris store in two ``fakeram_256x64``, GNSS fix FIFO, microcoded
 (``u_orbit``)     clk_gnss         multiply-accumulate datapath, square root and reciprocal, loops
-Slot controller   clk_core         Slot counter and strobe, ``bb_slot``, uplink word queues, active
+Slot controller   clk_core         Slot counter and strobe, ``bb_slot``, uplink word buffers, active
 (``u_slot``)                       downlink words, propagator start
 Configuration     clk_div2         Packet receiver with CRC-16, response channel, register file
 (``u_config``)
