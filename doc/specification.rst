@@ -313,7 +313,8 @@ core to clk_div2 and clk_div4 capture, FF                 hold covers 80 ps of s
 ``bb_*``, ``cfg_*`` ports                      1.808 ns   1.09 ns inside the block, against ``bb_clk`` at the pin
 ``rf_*`` ports                                 4.069 ns   2.24 ns inside
 ``gnss_*`` ports                               6.109 ns   3.06 ns inside
-downlink, FIFO read to ``bb_dl`` port                     16 clk_core cycles at most, 12 planned
+downlink, FIFO read to ``bb_dl`` port                     16 clk_core cycles at most for a beat read after the port
+                                                          last held a beat back, 12 planned
 =============================================  =========  ============================================================
 
 Clock skew is at most 80 ps within each domain and between clk_core and each divided clock at the registers that
