@@ -6,8 +6,10 @@ R2-1 to R2-6. Each finding below was fixed in the plan and the
 specification. The last column names the testbench run (``+test=NAME``), script or sign-off check that covers
 it. Every testbench run named below passes in the sign-off ``bench`` check of the README's results table. The
 rows that name a routed run give the figures of the run that they name; DR-13 gives those of run 13, whose
-final database passed the sign-off command. Rows ECO-1 to ECO-5 review the loop-hold ECO, whose bench runs are
-those of the patched bench (``make eco-bench``).
+final database passed the sign-off command. Rows ECO-1 to ECO-5 review the loop-hold change as planned for an
+ECO on release 1.3's database. The change is now in the sources and its runs are in the bench; the ECO itself
+was not made, so ECO-1, ECO-3 and ECO-4 apply only to the patches in ``eco/`` (release 1.3's sources, commit
+f95493b).
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +142,8 @@ those of the patched bench (``make eco-bench``).
      - serious
      - Each new flop takes the clock net of a flop of the same register (``control[1]``, the snapshot flop of
        ``LOOPS``).
-     - ``test=loop_resets``: ``CONTROL`` after each reset from a random start. The ECO stage, and equiv and rtl
-       on its database, are not built yet.
+     - ``test=loop_resets``: ``CONTROL`` after each reset from a random start. The ECO was not made; in the
+       sources the register is synthesized with the rest of ``CONTROL``.
    * - ECO-2
      - Residuals lag two strobes, so clearing ``HOLD`` would apply the residuals of a disturbed slot.
      - serious
@@ -154,12 +156,12 @@ those of the patched bench (``make eco-bench``).
      - serious
      - The nets of new and changed cells are routed again with the release ECOs' retry on pins without access;
        the goal is bounded from their measured ratio.
-     - Not covered yet: the ECO stage and its ``nets_rerouted`` goal are not built.
+     - Not covered: the ECO was not made, and the change is laid out with the rest of the design.
    * - ECO-4
      - Resizing an existing cell moves it in legalization, and the frozen placement check fails.
      - serious
      - Existing cells take threshold-voltage swaps only; every other repair uses new buffers.
-     - Not covered yet: the ECO stage, its frozen check and its ``cells_moved`` goal are not built.
+     - Not covered: the ECO was not made, and the change is laid out with the rest of the design.
    * - ECO-5
      - Manual strobes skip the loop steps, so a ``LOOPS`` clear in manual mode does not zero the trims.
      - minor

@@ -81,7 +81,7 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | Command | Does |
 |---|---|
 | `make model-test` | the reference model's tests (pytest) |
-| `make bench` | the lock, the design description, the eight testbench runs, mutants and coverage, through `signoff` |
+| `make bench` | the lock, the design description, the twelve testbench runs, mutants and coverage, through `signoff` |
 | `make unit-tests` | the unit testbenches under `tests/unit` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | one flow stage each, rerun only when an input's content changes |
 | `make cts_gates`, `cts`, `fanout`, `cts_repair`, `grt`, `route`, `eco`, `eco_hold`, `eco_open`, `final` | trees below the clock gates, register trees with the clock-path slew steps, the `scan_en` tree, repair (setup at SS, hold at FF, one corner a session), global route with repair (slew and setup at SS, hold at FF and setup again on the global routes), detailed route, the ECO stages on the routed database (the far loads of slow extracted wires buffered, then slew and setup at SS; hold by delay buffers at FF; any net left without wires routed), fill, final database and GDS |
@@ -95,13 +95,13 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, then two legs side by side on
-half the threads each: `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage` followed
-by the loop-hold ECO's patched bench (`make eco-bench`), and the flow through global placement. The early
+half the threads each: `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`, and
+the flow through global placement. The early
 sign-off of that database and the floorplan check follow. `.ci/run` at commit f443790, before the patched bench
 joined the first leg, took 51.8 minutes with `CI_THREADS=8`, while another synthesis and a testbench build
 shared the machine. The bench leg took 17 minutes and the flow leg 48 (synthesis 39.5 of them, the stages to
-global placement 8.5), and the early sign-off and the floorplan check 4. The patched bench adds 4.8 minutes to
-the first leg (`make eco-bench`, 285 s), which still ends first. CI is over its 20-minute aim because of
+global placement 8.5), and the early sign-off and the floorplan check 4. The bench now has twelve runs in
+place of eight, and its leg still ends first. CI is over its 20-minute aim because of
 synthesis, which runs mostly on one thread (118% CPU): the wrapped arithmetic operators make Yosys map the whole
 flat design with `abc_new` in one call and evaluate each operator's architectures (`portarcs`). That synthesis
 is the one `make signoff` runs, so CI keeps it.
@@ -133,22 +133,16 @@ Release 1.1 was the final database of run 11, run 10's routed database carried t
 run 10's clone (its `--release` run: SIGNOFF FAIL, 27 passed, failed slack). Release 1.0 was the final
 database of run 10, without any ECO.
 
-## Loop-hold ECO
+## Loop hold
 
-`CONTROL` bit 2, `HOLD`, keeps the loop integrators and trims (the specification's loop rules, as patched). It
-is made as an ECO on a released database, so the released sources stay as they are. The patches in
-`eco/patches` change the documents, the RTL, the reference model and the testbench, and make applies them to a
-copy in `build/eco/src`.
-
-| Command | Does |
-|---|---|
-| `make eco-src` | copies the released sources and applies the patches in name order |
-| `make eco-model-test` | the patched model's tests |
-| `make eco-bench` | the patched design and its twelve testbench runs through `signoff`, without mutants (`eco/signoff/maloja_pce_eco.toml`) |
-
-The patched bench passes its twelve runs (285 s for `make eco-bench` at four jobs), and each of its four new
-runs fails on the released RTL. The ECO stage on the released database, its sign-off configuration with the
-frozen table and goals, and its records are not built yet.
+`CONTROL` bit 2, `HOLD`, keeps the loop integrators and trims (the specification's loop rules). It was first
+planned as an ECO on release 1.3's database, and is now in the sources with the rest of the design: its four
+testbench runs (`loop_resets`, `loop_hold`, `loop_modes`, `loop_write`) are among the bench's twelve. The
+patches in `eco/patches`, `eco/eco.mk` and `eco/signoff/maloja_pce_eco.toml` stay in the tree for release
+1.3's sources only. They are outside the build and CI, and run at commit f95493b, where `make eco-src`,
+`make eco-model-test` and `make eco-bench` apply them to a copy in `build/eco/src` and run the patched bench
+(twelve runs passed there, 285 s at four jobs). The ECO on the released database was not made, because the
+RTL changes since then need a new layout.
 
 ## Hand-off views
 
