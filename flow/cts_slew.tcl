@@ -172,7 +172,12 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         # root's four buffers went from 67 to 80 ps with two twins, and each half gets a buffer of its own
         set parent [[$inst findITerm A] getNet]
         set parent_driver [$parent getFirstOutput]
-        if {$parent_driver ne "NULL" && [llength [[[[$parent_driver getInst] findITerm A] getNet] getBTerms]]} {
+        # A clock gate above has no A pin
+        set parent_input NULL
+        if {$parent_driver ne "NULL"} {
+            set parent_input [[$parent_driver getInst] findITerm A]
+        }
+        if {$parent_input ne "NULL" && [llength [[$parent_input getNet] getBTerms]]} {
             foreach half [list $first $second] {
                 drive_group $net $half $group_master clkbuf_level_[incr added]
             }
