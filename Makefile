@@ -54,17 +54,20 @@ signoff: gds
 	tail -n 20 build/views.log; \
 	exit $$status
 
-# What CI runs on every landing: the model, the bench with mutants, the flow through global placement,
-# the early sign-off of that database and the floorplan check.
-# The bench and the flow share no file, so they run side by side on half the threads each; both always
-# run, and the target fails if either fails.
+# What CI runs on every landing: the model, the bench with mutants and the downlink latency check, the flow
+# through global placement, the early sign-off of that database and the floorplan check.
+# The bench leg and the flow share no file, so they run side by side on half the threads each; both always
+# run, and the target fails if either fails. The latency check follows the bench, which ends well before
+# the flow.
 ci:
 	$(MAKE) model-test
 	status=0; \
 	bench_threads=$$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )); \
 	flow_threads=$$(( $(THREADS) - bench_threads > 0 ? $(THREADS) - bench_threads : 1 )); \
-	echo "ci: bench at $$bench_threads threads beside the flow to global placement at $$flow_threads"; \
-	$(MAKE) bench THREADS=$$bench_threads > build/ci-bench.log 2>&1 & bench=$$!; \
+	echo "ci: bench and latency check at $$bench_threads threads beside the flow to global placement at $$flow_threads"; \
+	{ $(MAKE) bench THREADS=$$bench_threads; leg=$$?; \
+	  $(MAKE) check-dl-latency CHECKS_THREADS=$$bench_threads || leg=1; \
+	  exit $$leg; } > build/ci-bench.log 2>&1 & bench=$$!; \
 	$(MAKE) gpl FLOW_THREADS=$$flow_threads > build/ci-gpl.log 2>&1 & gpl=$$!; \
 	wait $$bench || status=1; \
 	cat build/ci-bench.log; \
@@ -73,7 +76,7 @@ ci:
 	exit $$status
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -12,10 +12,13 @@ VT_DESIGN        ?= $(ROUTED_ODB)
 XPROP_NETLIST    ?= build/flow/final.v
 DIVIDER_NETLIST  ?= build/flow/final.v
 STITCHED_NETLIST ?= build/flow/final.v
+DL_LATENCY_LIMIT ?= 16
 
-.PHONY: checks check-clock-tree check-clock-slew check-vt-share check-xprop check-divider-phase check-scan-shift
+.PHONY: checks check-clock-tree check-clock-slew check-vt-share check-xprop check-divider-phase check-scan-shift \
+        check-dl-latency
 
-checks: check-clock-tree check-clock-slew check-vt-share check-xprop check-divider-phase check-scan-shift
+checks: check-clock-tree check-clock-slew check-vt-share check-xprop check-divider-phase check-scan-shift \
+        check-dl-latency
 
 # Insertion delay and skew of the routed tree, SS and FF
 check-clock-tree:
@@ -49,3 +52,7 @@ check-divider-phase:
 # Scan shift through every chain of the stitched netlist
 check-scan-shift:
 	WORK=$(CHECKS_DIR)/scan sh scripts/scan_shift_check.sh $(STITCHED_NETLIST)
+
+# Downlink latency from FIFO read to bb_dl on the RTL, in clk_core cycles
+check-dl-latency:
+	WORK=$(CHECKS_DIR)/dl-latency THREADS=$(CHECKS_THREADS) LIMIT=$(DL_LATENCY_LIMIT) sh scripts/dl_latency_check.sh

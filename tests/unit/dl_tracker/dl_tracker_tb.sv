@@ -650,10 +650,14 @@ module dl_tracker_tb;
   bit          beat_new = 1'b1;
   logic [66:0] held_beat;
   longint      offer_edge;
+  longint      offer_stall_edge = -1;
   longint      last_stall_edge = -1;
-  longint      latency_min = 1000;
-  longint      latency_max = 0;
+  longint      free_beats = 0;
+  longint      free_latency_min = 1000;
   longint      free_latency_max = 0;
+  longint      held_beats = 0;
+  longint      held_latency_min = 1000;
+  longint      held_latency_max = 0;
   longint      beats_seen = 0;
   longint      beats_checked = 0;
   longint      first_beat_edge = -1;
@@ -674,6 +678,7 @@ module dl_tracker_tb;
 
       if (bb_dl_tvalid && beat_new) begin
         offer_edge = edge_number - 2;
+        offer_stall_edge = last_stall_edge;
         beat_new = 1'b0;
       end
 
@@ -691,16 +696,21 @@ module dl_tracker_tb;
               fail($sformatf("stream %0d beat %h, expected %h", beat.dest, bb_dl_tdata, beat.data));
             end
           end
+          // Bound only the beats read after the last hold before their own offer. A hold at the edge of
+          // the read still delays that beat, so the comparison is strict.
           latency = offer_edge - beat.read_edge;
-          if (latency < latency_min) latency_min = latency;
-          if (latency > latency_max) latency_max = latency;
-          // Check the bound only for beats read after the port last held a beat, because
-          // back-pressure keeps later beats in the buffer.
-          if (beat.read_edge > last_stall_edge) begin
+          if (beat.read_edge > offer_stall_edge) begin
+            free_beats++;
+            if (latency < free_latency_min) free_latency_min = latency;
             if (latency > free_latency_max) free_latency_max = latency;
             if (latency > latency_limit) begin
-              fail($sformatf("latency %0d clk_core cycles from FIFO read to bb_dl", latency));
+              fail($sformatf("latency %0d clk_core cycles from FIFO read at edge %0d to bb_dl", latency,
+                             beat.read_edge));
             end
+          end else begin
+            held_beats++;
+            if (latency < held_latency_min) held_latency_min = latency;
+            if (latency > held_latency_max) held_latency_max = latency;
           end
         end
         beats_seen++;
@@ -915,11 +925,21 @@ module dl_tracker_tb;
 
     $display("%0d beats, %0d compared, %0d windows (%0d with the peak on the last sample), %0d residual pairs compared",
              beats_seen, beats_checked, windows_closed, peaks_at_end, checked_residuals);
-    $display("latency from FIFO read to bb_dl: %0d to %0d clk_core cycles with the port free, up to %0d with back-pressure",
-             latency_min, free_latency_max, latency_max);
+    $display("latency from FIFO read to bb_dl: %0d to %0d clk_core cycles for %0d beats read after the last hold",
+             free_latency_min, free_latency_max, free_beats);
+    if (held_beats > 0) begin
+      $display("latency from FIFO read to bb_dl: %0d to %0d clk_core cycles for %0d beats read before a hold",
+               held_latency_min, held_latency_max, held_beats);
+    end
     $display("FIGURE latency_cycles %0d", free_latency_max);
+    $display("FIGURE latency_beats %0d", free_beats);
+    $display("FIGURE back_pressure_latency_cycles %0d", held_latency_max);
+    $display("FIGURE back_pressure_beats %0d", held_beats);
     if (beats_checked == 0 || checked_residuals == 0) begin
       fail("nothing was compared");
+    end
+    if (free_beats == 0) begin
+      fail("no beat was read after the last hold");
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -5,24 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_dl}
 mkdir -p "$out"
 
-rtl="$root/rtl/maloja_pkg.sv
-$root/rtl/sync_2ff.sv
-$root/rtl/reset_sync.sv
-$root/rtl/clock_gate.sv
-$root/rtl/clocks_resets.sv
-$root/rtl/phase_accumulator.sv
-$root/rtl/sine_table.sv
-$root/rtl/complex_rotator.sv
-$root/rtl/dl_read_schedule.sv
-$root/rtl/dl_derotator.sv
-$root/rtl/dl_output_stage.sv
-$root/rtl/dl_adder_tree.sv
-$root/rtl/dl_correlator.sv
-$root/rtl/dl_peak_search.sv
-$root/rtl/dl_multiplier.sv
-$root/rtl/dl_residuals.sv
-$root/rtl/dl_tracker.sv
-$root/tests/unit/common/ICGx2_ASAP7_75t_R.v"
+rtl="-F $root/tests/unit/dl_tracker/sources.f"
 flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style"
 
 echo "building in $out"
