@@ -61,7 +61,7 @@ f7ca63b (`build/signoff/maloja_pce`, `build/checks`), unless the row names anoth
 | DRC, LVS | clean | sign-off `drc` and `lvs` pass; router 0 violations | run 13, sign-off |
 | the netlist against the RTL | proved | sign-off `rtl` passes (62 of 56,056 points on random cycles) | run 13, sign-off |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | run 13, sign-off `bench` |
-| downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 12 (14 under back-pressure) | `tests/unit/dl_tracker/run.sh` |
+| downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 14 at most for beats read after the port last held a beat back (`bb_dl_tvalid` high, `bb_dl_tready` low) before their own offer, and 12 with the port never held. Up to 46 under back-pressure (beats read before a hold), which is not bounded | `make check-dl-latency` at daa89bd (six tracker runs, Verilator 5.046) |
 | divider phase against the slot strobe | fixed, RTL and netlist | 3 core edges, fixed on the RTL and the final netlist | run 13, `make check-divider-phase` |
 | no control output unknown after reset | four-state simulation | passes on the RTL and on the final netlist (1,398 checks) | run 13, `make check-xprop` |
 | outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 13, sign-off `goals` |
@@ -88,23 +88,23 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | `make gds` | the whole flow to `build/flow/final.gds` |
 | `make views` | the hand-off views in `build/views` (see below) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/maloja_pce.toml` with the project's checks and the views beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make checks` | clock insertion and skew (`build/checks/clock_tree.rpt`), clock slew (`build/checks/clock_slew.rpt`), SLVT share, four-state, divider phase (`build/checks/divider-rtl`, `divider-gates`) and scan shift on the final database and netlist |
+| `make checks` | clock insertion and skew (`build/checks/clock_tree.rpt`), clock slew (`build/checks/clock_slew.rpt`), SLVT share, four-state, divider phase (`build/checks/divider-rtl`, `divider-gates`) and scan shift on the final database and netlist, and the downlink latency on the RTL (`make check-dl-latency`, `build/checks/dl-latency`) |
 | `make picture` | the layout picture of the final database |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make check-floorplan` | the globally placed design against the fixed outline, floorplan and scan targets |
 | `make ci` | what CI runs |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's tests, then two legs side by side on
-half the threads each: `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`, and
-the flow through global placement. The early
-sign-off of that database and the floorplan check follow. `.ci/run` at commit f443790, before the patched bench
-joined the first leg, took 51.8 minutes with `CI_THREADS=8`, while another synthesis and a testbench build
-shared the machine. The bench leg took 17 minutes and the flow leg 48 (synthesis 39.5 of them, the stages to
-global placement 8.5), and the early sign-off and the floorplan check 4. The bench now has twelve runs in
-place of eight, and its leg still ends first. CI is over its 20-minute aim because of
-synthesis, which runs mostly on one thread (118% CPU): the wrapped arithmetic operators make Yosys map the whole
-flat design with `abc_new` in one call and evaluate each operator's architectures (`portarcs`). That synthesis
-is the one `make signoff` runs, so CI keeps it.
+half the threads each. The first runs `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`
+and then the downlink latency check (`make check-dl-latency`), and the second runs the flow through global
+placement. Both legs always run, and `make ci` fails if either fails. The early sign-off of that database and the
+floorplan check follow. `.ci/run` at commit daa89bd took 61.0 minutes from a fresh clone with `CI_THREADS=4`,
+while other builds shared the machine. The bench leg took 47.5 minutes (the mutants 47.1 of them, the latency
+check 45 s at two threads) and the flow leg 54.5 (synthesis 40.3 of them), and the early sign-off and the
+floorplan check 6.2. The latency check follows the bench because that leg ends first. CI is over its 20-minute
+aim because of synthesis and, at two threads a leg, the mutants. Synthesis runs mostly on one thread (118% CPU),
+because the wrapped arithmetic operators make Yosys map the whole flat design with `abc_new` in one call and
+evaluate each operator's architectures (`portarcs`). That synthesis is the one `make signoff` runs, so CI keeps it.
 
 `make signoff` rebuilds to GDS and runs the whole sign-off and the project's own checks. On this machine that
 took five hours and twenty minutes in run 12: synthesis to placement 31 minutes, trees, repair and global
@@ -176,7 +176,8 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
   first), 44 minutes, where the aim for all ECO stages together is 90.
 - The mutant check passes its bars (28 of 30, and 19 of 20 in control logic); the survivors that remain cannot
   be seen at the ports, for the reasons given in `signoff/pending`.
-- CI took 51.8 minutes on a shared machine, above its 20-minute aim, because of synthesis (see Building).
+- CI took 61.0 minutes at four threads on a shared machine, above its 20-minute aim, because of synthesis and
+  the mutants (see Building).
 - The integration notes still give figures of runs 9 and 13; release 1.4's views were not made.
 - The loop-hold ECO's stage, sign-off configuration and records are not built (see Loop-hold ECO).
 - The views have not been read by a chip-top flow.
