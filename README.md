@@ -61,7 +61,7 @@ f7ca63b (`build/signoff/maloja_pce`, `build/checks`), unless the row names anoth
 | DRC, LVS | clean | sign-off `drc` and `lvs` pass; router 0 violations | run 13, sign-off |
 | the netlist against the RTL | proved | sign-off `rtl` passes (62 of 56,056 points on random cycles) | run 13, sign-off |
 | throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | run 13, sign-off `bench` |
-| downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 14 at most for beats read after the port last held a beat back (`bb_dl_tvalid` high, `bb_dl_tready` low) before their own offer, and 12 with the port never held. Up to 46 under back-pressure (beats read before a hold), which is not bounded | `make check-dl-latency` at daa89bd (six tracker runs, Verilator 5.046) |
+| downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 14 at most for beats read after the port last held a beat back (`bb_dl_tvalid` high, `bb_dl_tready` low) before their own offer, and 12 with the port never held. Up to 46 under back-pressure (beats read before a hold), which is not bounded | `make check-dl-latency` at a316fb9 (six tracker runs, Verilator 5.046) |
 | divider phase against the slot strobe | fixed, RTL and netlist | 3 core edges, fixed on the RTL and the final netlist | run 13, `make check-divider-phase` |
 | no control output unknown after reset | four-state simulation | passes on the RTL and on the final netlist (1,398 checks) | run 13, `make check-xprop` |
 | outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 13, sign-off `goals` |
@@ -98,7 +98,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's tests,
 half the threads each. The first runs `signoff run signoff/maloja_pce.toml --only lock,design,bench,mutants,coverage`
 and then the downlink latency check (`make check-dl-latency`), and the second runs the flow through global
 placement. Both legs always run, and `make ci` fails if either fails. The early sign-off of that database and the
-floorplan check follow. `.ci/run` at commit daa89bd took 61.0 minutes from a fresh clone with `CI_THREADS=4`,
+floorplan check follow. `.ci/run` with the latency check on the sources of f3bc4df took 61.0 minutes from a fresh clone with `CI_THREADS=4`,
 while other builds shared the machine. The bench leg took 47.5 minutes (the mutants 47.1 of them, the latency
 check 45 s at two threads) and the flow leg 54.5 (synthesis 40.3 of them), and the early sign-off and the
 floorplan check 6.2. The latency check follows the bench because that leg ends first. CI is over its 20-minute
