@@ -24,8 +24,7 @@ $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KEY): | $(FLOW_STAMPS)/eco.$(ECO_KEY)
 	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/eco_skew.log flow/eco_skew.tcl
 	$(call eco_attempts,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco_delay,flow/eco_delay.tcl)
 	$(call eco_step,extract,9_eco_delay.odb,9_eco_delay.spef)
-	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,slow,,9_eco_delay_slow.rpt)
-	$(call eco_step,report,9_eco_delay.odb,9_eco_delay.spef,fast,,9_eco_delay_fast.rpt)
+	$(call eco_reports,9_eco_delay.odb,9_eco_delay.spef,9_eco_delay)
 	mv $(FLOW_BUILD)/9_eco_delay.odb $(STAGE_PARENT)/9_eco_hold.odb
 	mv $(FLOW_BUILD)/9_eco_delay.spef $(STAGE_PARENT)/9_eco_hold.spef
 	cp $(FLOW_BUILD)/9_eco_delay_slow.rpt $(STAGE_PARENT)/9_eco_hold_slow.rpt

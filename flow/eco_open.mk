@@ -14,9 +14,16 @@ $(FLOW_STAMPS)/eco_open.$(ECO_OPEN_KEY): | $(FLOW_STAMPS)/eco_hold.$(ECO_HOLD_KE
 	@echo "eco_open: key $(ECO_OPEN_KEY)"
 	rm -f $(FLOW_STAMPS)/eco_open.* $(FLOW_STAMPS)/final.* $(FLOW_BUILD)/9_eco_open.odb
 	$(call eco_attempts,ECO_IN=9_eco_hold.odb ECO_OUT=9_eco_open.odb,eco_open,flow/eco_open.tcl)
-	$(call eco_step,extract,9_eco_open.odb,9_eco_open.spef)
-	$(call eco_step,report,9_eco_open.odb,9_eco_open.spef,slow,,9_eco_open_slow.rpt)
-	$(call eco_step,report,9_eco_open.odb,9_eco_open.spef,fast,,9_eco_open_fast.rpt)
+	# An unchanged database keeps the hold stage's extraction and reports
+	if cmp -s $(FLOW_BUILD)/9_eco_hold.odb $(FLOW_BUILD)/9_eco_open.odb; then \
+	    echo "eco_open: no net without wires, so the hold stage's extraction and reports stand"; \
+	    cp $(FLOW_BUILD)/9_eco_hold.spef $(FLOW_BUILD)/9_eco_open.spef; \
+	    cp $(FLOW_BUILD)/9_eco_hold_slow.rpt $(FLOW_BUILD)/9_eco_open_slow.rpt; \
+	    cp $(FLOW_BUILD)/9_eco_hold_fast.rpt $(FLOW_BUILD)/9_eco_open_fast.rpt; \
+	else \
+	    $(call eco_step,extract,9_eco_open.odb,9_eco_open.spef); \
+	    $(call eco_reports,9_eco_open.odb,9_eco_open.spef,9_eco_open); \
+	fi
 	touch $@
 
 # Fill and the final database in OpenROAD, then the GDS in KLayout

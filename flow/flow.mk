@@ -152,14 +152,21 @@ define eco_step
 	$(call eco_attempts,ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6),eco_$(1)_$(basename $(2))_$(4),flow/eco.tcl)
 endef
 
+# Both corners' reports of one database side by side, each in a session of its own: neither routes, and the two
+# hold far less memory than the router. The line fails if either fails.
+define eco_reports
+	( $(call eco_step,report,$(1),$(2),slow,,$(3)_slow.rpt) ) & slow=$$!; \
+	( $(call eco_step,report,$(1),$(2),fast,,$(3)_fast.rpt) ) & fast=$$!; \
+	status=0; wait $$slow || status=1; wait $$fast || status=1; [ $$status -eq 0 ]
+endef
+
 $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	@echo "eco: key $(ECO_KEY)"
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/eco_access_pins.txt
 	$(call eco_step,extract,8_route.odb,8_route.spef)
 	$(call eco_step,repair,8_route.odb,8_route.spef,slow,9_eco.odb)
 	$(call eco_step,extract,9_eco.odb,9_eco.spef)
-	$(call eco_step,report,9_eco.odb,9_eco.spef,slow,,9_eco_slow.rpt)
-	$(call eco_step,report,9_eco.odb,9_eco.spef,fast,,9_eco_fast.rpt)
+	$(call eco_reports,9_eco.odb,9_eco.spef,9_eco)
 	touch $@
 
 # Hold the globally placed design to the floorplan and scan targets
