@@ -356,10 +356,10 @@ def derotate(sample, cosine, sine):
 # Uplink corrector
 
 class UplinkCarrier:
-    """Word queue, latch flags and current word of one carrier."""
+    """Waiting word, latch flags and current word of one carrier."""
 
     def __init__(self):
-        self.queue = []
+        self.waiting = None
         self.flags = [True, True]
         self.word = CorrectionWord()
         self.fresh = False
@@ -367,19 +367,18 @@ class UplinkCarrier:
         self.step = 0
 
     def push(self, word):
-        """Enter a word from the propagator; a full queue loses its oldest entry."""
-        if len(self.queue) == 2:
-            self.queue.pop(0)
-        self.queue.append(word)
+        """Enter a word from the propagator; it replaces a word that still waits."""
+        self.waiting = word
 
     def start_slot(self, polarization):
-        """Handle a tuser beat of one polarization; returns True if the queue was empty."""
+        """Handle a tuser beat of one polarization; returns True if no word was waiting."""
         late = False
         if self.flags[polarization]:
             self.flags = [False, False]
-            if self.queue:
+            if self.waiting is not None:
                 previous_whole, _ = integer_advance(self.word.advance)
-                self.word = self.queue.pop(0)
+                self.word = self.waiting
+                self.waiting = None
                 self.fresh = True
                 new_whole, _ = integer_advance(self.word.advance)
                 change = new_whole - previous_whole
@@ -627,9 +626,11 @@ class DownlinkTracker:
         self.closed = [[None, None], [None, None]]
         self.residuals = [None, None]
         self.peaks = [None] * 4
+        self.strobes = 0
 
     def strobe(self, words=None):
         """Slot strobe; `words` are the downlink words of A and B that become active, or None."""
+        self.strobes += 1
         if words is not None:
             self.words = list(words)
             self.fresh = [True, True]
@@ -662,10 +663,16 @@ class DownlinkTracker:
             return
         self.peaks[stream] = closed
         carrier = carrier_of(stream)
-        self.closed[carrier][stream & 1] = closed
-        if None not in self.closed[carrier]:
-            self.residuals[carrier] = carrier_residuals(self.closed[carrier])
+
+        # Pair only windows closed after the same strobe, and drop a partner left from an earlier one
+        polarization = stream & 1
+        partner = self.closed[carrier][1 - polarization]
+        if partner is None or partner[0] != self.strobes:
             self.closed[carrier] = [None, None]
+            self.closed[carrier][polarization] = (self.strobes, closed)
+            return
+        self.residuals[carrier] = carrier_residuals([closed, partner[1]])
+        self.closed[carrier] = [None, None]
 
 
 # Orbit propagator
@@ -769,14 +776,15 @@ class OrbitPropagator:
             self.fix = [unsigned(value, 32) for value in fix]
             self.receiver = [wrap(value, 32) for value in fix[:3]]
             self.time_next = unsigned(unsigned(fix[3], 32) << 16, 48)
+        slot_time = unsigned(registers.get(REG_SLOT_TIME_LO, RESET_VALUES[REG_SLOT_TIME_LO]), 32)
+        slot_time |= unsigned(registers.get(REG_SLOT_TIME_HI, 0), 16) << 32
 
-        # Manual mode leaves the readback registers as the last computation left them
+        # Manual mode advances the time and leaves the readback as the last computation left it
         if control & CONTROL_MANUAL:
+            self.time_next = unsigned(self.time_next + slot_time, 48)
             values = [registers.get(REG_MANUAL + n, 0) for n in range(12)]
             return [CorrectionWord(*values[3 * w:3 * w + 3]) for w in range(4)]
 
-        slot_time = unsigned(registers.get(REG_SLOT_TIME_LO, RESET_VALUES[REG_SLOT_TIME_LO]), 32)
-        slot_time |= unsigned(registers.get(REG_SLOT_TIME_HI, 0), 16) << 32
         k_rate = wrap(registers.get(REG_K_RATE, RESET_VALUES[REG_K_RATE]), 32)
         base = wrap(registers.get(REG_BASE_ADVANCE, 0), 28)
         k_f = [registers.get(address, RESET_VALUES[address]) for address in K_F_REGISTERS]

@@ -216,21 +216,42 @@ def test_second_tuser_of_one_stream_takes_next_word():
     corrector = model.UplinkCorrector()
     carrier = corrector.carriers[0]
     corrector.push_words(make_word(1), make_word(0))
-    corrector.push_words(make_word(2), make_word(0))
     corrector.beat(0, True, 0)
     corrector.beat(1, False, 0)
     corrector.beat(2, True, 0)
     corrector.beat(3, True, 0)
     assert carrier.word == make_word(1)
+    corrector.push_words(make_word(2), make_word(0))
     corrector.beat(0, True, 0)
     assert carrier.word == make_word(2)
+    assert carrier.fresh
 
 
-def test_word_queue_replaces_oldest():
-    carrier = model.UplinkCarrier()
+def test_newest_word_replaces_waiting_word():
+    corrector = model.UplinkCorrector()
+    carrier = corrector.carriers[0]
+
+    # Three strobes pass without a slot start, as in an uplink pause
     for whole in (1, 2, 3):
-        carrier.push(make_word(whole))
-    assert [word.advance >> 16 for word in carrier.queue] == [2, 3]
+        corrector.push_words(make_word(whole), make_word(-whole))
+    for stream in range(4):
+        corrector.beat(stream, True, 0)
+    assert carrier.word == make_word(3)
+    assert corrector.carriers[1].word == make_word(-3)
+    assert carrier.fresh and not corrector.events
+
+    # One word per slot afterwards keeps the slot starts on the newest strobe
+    for whole in (4, 5):
+        corrector.push_words(make_word(whole), make_word(-whole))
+        for stream in range(4):
+            corrector.beat(stream, True, 0)
+        assert carrier.word == make_word(whole)
+
+    # A second slot start without a new word finds none waiting
+    for stream in range(4):
+        corrector.beat(stream, True, 0)
+    assert carrier.word == make_word(5) and not carrier.fresh
+    assert corrector.events == {model.STATUS_UL_LATE_A, model.STATUS_UL_LATE_B}
 
 
 def test_interleave_and_range_events():
@@ -395,6 +416,46 @@ def test_residuals_sign_with_frequency_offset():
     assert abs(error_t) < tracker.peaks[0]["m"]
 
 
+def noise_beats(generator, count):
+    beats = []
+    for _ in range(count):
+        pair = [model.pack_sample(generator.randint(-12000, 12000), generator.randint(-12000, 12000))
+                for _ in range(2)]
+        beats.append(model.pack_pair(*pair))
+    return beats
+
+
+def track_slots(slots, codes, lost=None):
+    """Residuals of carrier A after each slot; `lost` is the (slot, stream) whose tuser beat is cut."""
+    tracker = model.DownlinkTracker(codes)
+    seen = []
+    for slot, windows in enumerate(slots):
+        tracker.strobe()
+        for stream in (0, 1):
+            for index, data in enumerate(windows[stream]):
+                tracker.beat(stream, index == 0 and (slot, stream) != lost, data)
+        seen.append(tracker.residuals[0])
+    return seen
+
+
+def test_residuals_pair_windows_of_one_strobe():
+    codes = sync_codes()
+    generator = random.Random(11)
+    slots = [[noise_beats(generator, 40), noise_beats(generator, 40)] for _ in range(7)]
+    clean = track_slots(slots, codes)
+    cut = track_slots(slots, codes, lost=(2, 0))
+    for slot, (got, want) in enumerate(zip(cut, clean)):
+        print("slot %d residuals %s, without the cut %s" % (slot, got, want))
+    assert len(set(clean[1:])) == len(clean) - 1
+
+    # The slot of the cut keeps the residuals before it, the next one is spoiled, and later ones pair
+    # the two windows of one slot
+    assert cut[:2] == clean[:2]
+    assert cut[2] == clean[1]
+    assert cut[3] != clean[3]
+    assert cut[4:] == clean[4:]
+
+
 # Orbit propagator
 
 def leo_case(cross_track=5.0, along_track=-5.0, tau=2.0):
@@ -465,6 +526,32 @@ def test_time_advances_by_slot_time():
     propagator.strobe(registers, ephemeris)
     assert propagator.time_next == (fix[3] << 16) + 2 * 4294967
     assert propagator.advance < first
+
+
+def test_manual_strobe_advances_time():
+    _, ephemeris, fix, registers = leo_case()
+    registers[model.REG_SLOT_TIME_LO] = 1 << 26
+    manual = {**registers, model.REG_CONTROL: model.CONTROL_MANUAL}
+    propagator = model.OrbitPropagator()
+    propagator.strobe(registers, ephemeris, fix)
+    propagator.strobe(manual, ephemeris)
+    propagator.strobe(manual, ephemeris)
+    assert propagator.time_next == (fix[3] << 16) + 3 * (1 << 26)
+    words = propagator.strobe(registers, ephemeris)
+
+    # Slot times of 2^26 are 1024 units of the fix time word
+    reference = model.OrbitPropagator()
+    expected = reference.strobe(registers, ephemeris, fix[:3] + [fix[3] + 3 * 1024])
+    assert words == expected
+    assert propagator.advance == reference.advance
+    stalled = model.OrbitPropagator()
+    stalled.strobe(registers, ephemeris, fix[:3] + [fix[3] + 1024])
+    assert stalled.advance != propagator.advance
+
+    # A fix taken at a manual strobe counts from that strobe
+    propagator.strobe(manual, ephemeris, fix)
+    words = propagator.strobe(registers, ephemeris)
+    assert words == model.OrbitPropagator().strobe(registers, ephemeris, fix[:3] + [fix[3] + 1024])
 
 
 def test_negative_tau():
@@ -651,6 +738,23 @@ def test_manual_mode():
     words = propagator.strobe(registers, ephemeris, fix)
     assert [word.fields() for word in words] == [(1, 2, 3), (4, 5, 6), (7, 8, 9), (10, 11, 12)]
     assert propagator.readback()[model.REG_WORD] == 0
+
+
+def test_manual_strobe_keeps_word_readback():
+    _, ephemeris, fix, registers = leo_case()
+    registers[model.REG_CONTROL] = model.CONTROL_LOOPS
+    registers[model.REG_LOOP_GAIN] = 2 | 4 << 5 | 1 << 10 | 3 << 15
+    propagator = model.OrbitPropagator()
+    computed = propagator.strobe(registers, ephemeris, fix, residuals=((10, -5), (-7, 3)))
+    shown = {address: value for address, value in propagator.readback().items() if address >= model.REG_WORD}
+    for n in range(12):
+        registers[model.REG_MANUAL + n] = 0x100 + n
+    manual = propagator.strobe({**registers, model.REG_CONTROL: model.CONTROL_MANUAL}, ephemeris)
+    assert manual != computed
+    readback = propagator.readback()
+    for address, value in shown.items():
+        assert readback[address] == value
+    assert readback[model.REG_WORD + 1] == model.unsigned(computed[0].frequency, 32)
 
 
 # GNSS framing
