@@ -24,6 +24,7 @@ module maloja_pce_tb;
   localparam int REG_TRACK = 'h17;
   localparam int REG_PEAK = 'h19;
   localparam int REG_MANUAL = 'h20;
+  localparam int REG_MANUAL_DL_A_FREQUENCY = 'h27;
   localparam int REG_WORD = 'h30;
   localparam int REG_GNSS = 'h40;
   localparam int REG_SYNC = 'h100;
@@ -37,6 +38,7 @@ module maloja_pce_tb;
   localparam int SLOT_SHORT = 4608;
   localparam int DL_LATENCY = 16;
   localparam int PROP_CYCLES = 695;
+  localparam int MANUAL_EDGES = 11;
   localparam int UL_START_WORDS = 40;
   localparam int UL_FILL_WORDS = 80;
   localparam int THROTTLE_FLOOR = 60;
@@ -221,13 +223,14 @@ module maloja_pce_tb;
     strobe_manual.push_back(shadow_get(REG_CONTROL) & 1);
     strobe_period.push_back(shadow_get(REG_SLOT_PERIOD));
     strobe_computed.push_back(1'b0);
+    ul_arrival_strobe.push_back(index);
+    ul_arrival_edge.push_back(strobe_edges[index] + (strobe_manual[index] ? MANUAL_EDGES : 2 * PROP_CYCLES + 1));
     if (index >= 1) begin
       interval = to_cycles(strobe_time[index] - strobe_time[index - 1]);
       if (interval != strobe_period[index - 1])
         fail($sformatf("slot %0d lasted %0d clk_core cycles, SLOT_PERIOD was %0d", index - 1, interval,
                        strobe_period[index - 1]));
     end
-    ul_push_words(index);
   endfunction
 
   // check that bb_slot rises with bb_clk
@@ -238,9 +241,11 @@ module maloja_pce_tb;
 
   // Uplink reference: word latch, Farrow, phase accumulator, rotator
 
-  corr_word_t   ul_queue [2][2];
-  int           ul_queue_count [2];
-  bit           ul_queue_known [2];
+  corr_word_t   ul_waiting [2];
+  bit           ul_waiting_valid [2];
+  bit           ul_waiting_known [2];
+  int           ul_arrival_strobe [$];
+  longint       ul_arrival_edge [$];
   corr_word_t   ul_current [2];
   bit           ul_current_known [2];
   bit           ul_fresh [2];
@@ -265,9 +270,11 @@ module maloja_pce_tb;
   longint       ul_throttles_low = 0;
 
   function automatic void ul_reset_model();
+    ul_arrival_strobe.delete();
+    ul_arrival_edge.delete();
     for (int c = 0; c < 2; c++) begin
-      ul_queue_count[c] = 0;
-      ul_queue_known[c] = 1;
+      ul_waiting_valid[c] = 0;
+      ul_waiting_known[c] = 1;
       ul_current[c] = '0;
       ul_current_known[c] = 1;
       ul_fresh[c] = 0;
@@ -297,17 +304,21 @@ module maloja_pce_tb;
     end
   endfunction
 
-  // push the uplink words computed at strobe index
+  // The words of a strobe reach the word latch MANUAL_EDGES bb_clk edges after a manual strobe, or
+  // once the computation ends. A tuser beat taken on that edge or later finds them.
+  function automatic void ul_take_arrivals();
+    while (ul_arrival_edge.size() > 0 && ul_arrival_edge[0] <= bb_edges) begin
+      void'(ul_arrival_edge.pop_front());
+      ul_push_words(ul_arrival_strobe.pop_front());
+    end
+  endfunction
+
+  // replace the waiting uplink words with those of strobe index
   function automatic void ul_push_words(int index);
     for (int c = 0; c < 2; c++) begin
-      if (ul_queue_count[c] == 2) begin
-        ul_queue[c][0] = ul_queue[c][1];
-        ul_queue_count[c] = 1;
-      end
-      ul_queue[c][ul_queue_count[c]] = strobe_word(index, c);
-      ul_queue_count[c]++;
-      if (!strobe_manual[index])
-        ul_queue_known[c] = 0;
+      ul_waiting[c] = strobe_word(index, c);
+      ul_waiting_valid[c] = 1;
+      ul_waiting_known[c] = strobe_manual[index];
       if (strobe_manual[index] && !advance_in_range(strobe_word(index, c).advance))
         status_allowed[ST_ADV_RANGE] = 1'b1;
     end
@@ -317,17 +328,16 @@ module maloja_pce_tb;
     longint previous;
     longint change;
     corr_word_t word;
-    if (ul_queue_count[carrier] == 0) begin
+    if (!ul_waiting_valid[carrier]) begin
       ul_fresh[carrier] = 0;
       status_expected[carrier == 0 ? ST_UL_LATE_A : ST_UL_LATE_B] = 1'b1;
       return;
     end
-    word = ul_queue[carrier][0];
-    ul_queue[carrier][0] = ul_queue[carrier][1];
-    ul_queue_count[carrier]--;
+    word = ul_waiting[carrier];
+    ul_waiting_valid[carrier] = 0;
     previous = integer_advance(ul_current[carrier].advance);
     ul_current[carrier] = word;
-    ul_current_known[carrier] = ul_queue_known[carrier];
+    ul_current_known[carrier] = ul_waiting_known[carrier];
     ul_fresh[carrier] = 1;
     change = integer_advance(word.advance) - previous;
     ul_adj[carrier] = 32'(-change * longint'(word.frequency));
@@ -528,7 +538,7 @@ module maloja_pce_tb;
 
   // Probe beats
   // A probe beat is offered for one bb_clk edge while L1 is off, and it must be taken there. It
-  // bypasses the uplink model, whose queues take each slot's words at the strobe.
+  // bypasses the uplink model, so the model's waiting words are not taken by it.
   longint probe_edges [$];
   bit     probe_offered = 0;
   int     probe_stream = 0;
@@ -561,6 +571,7 @@ module maloja_pce_tb;
   longint rf_stops = 0;
   longint rf_clamps = 0;
   bit     ul_data_check = 1;
+  longint ul_mismatches [2];
   bit     phase_check = 0;
   real    phase_last [2];
   int     phase_gap [2];
@@ -569,6 +580,7 @@ module maloja_pce_tb;
 
   function automatic void rf_reset_checker();
     for (int c = 0; c < 2; c++) begin
+      ul_mismatches[c] = 0;
       rf_position[c] = 0;
       rf_offset[c] = 0;
       rf_zeros[c] = 0;
@@ -627,9 +639,11 @@ module maloja_pce_tb;
   function automatic void rf_check_zero(int carrier, logic [127:0] data);
     rf_zeros[carrier]--;
     for (int p = 0; p < 2; p++)
-      if (data[32 * (2 * carrier + p) +: 32] != 32'h0)
+      if (data[32 * (2 * carrier + p) +: 32] != 32'h0) begin
+        ul_mismatches[carrier]++;
         fail($sformatf("stream %0d sent %h during a retard gap, expected zero", 2 * carrier + p,
                        data[32 * (2 * carrier + p) +: 32]));
+      end
     if (phase_check)
       phase_sample(carrier, 32'h0);
   endfunction
@@ -672,6 +686,7 @@ module maloja_pce_tb;
           found = rf_match(carrier, skip, data);
         end
         if (!found) begin
+          ul_mismatches[carrier]++;
           fail($sformatf("carrier %0d: no skip of 0 to %0d samples matches the RF data at sample %0d", carrier,
                          change, rf_position[carrier]));
           skip = change;
@@ -692,14 +707,17 @@ module maloja_pce_tb;
       int s;
       s = 2 * carrier + p;
       if (ul_fifo[s].size() == 0) begin
+        ul_mismatches[carrier]++;
         fail($sformatf("stream %0d: RF sent %h at sample %0d, beyond the data written", s, data[32 * s +: 32],
                        rf_position[carrier]));
         expected[p] = data[32 * s +: 32];
       end else
         expected[p] = ul_fifo[s][0];
-      if (ul_data_check && ul_current_known[carrier] && expected[p] != data[32 * s +: 32])
+      if (ul_data_check && ul_current_known[carrier] && expected[p] != data[32 * s +: 32]) begin
+        ul_mismatches[carrier]++;
         fail($sformatf("stream %0d uplink sample %0d: RF sent %h, expected %h", s, rf_position[carrier],
                        data[32 * s +: 32], expected[p]));
+      end
     end
     if (phase_check)
       phase_sample(carrier, data[32 * (2 * carrier) +: 32]);
@@ -814,6 +832,7 @@ module maloja_pce_tb;
   bit          dl_window_open = 0;
   bit          dl_strict_tuser = 0;
   realtime     t_dl_ready_low = -1.0e9;
+  logic [31:0] dl_other_frequency [int];
 
   longint trk_line_i [4][CORR_TAPS];
   longint trk_line_q [4][CORR_TAPS];
@@ -826,6 +845,7 @@ module maloja_pce_tb;
   bit     trk_need_l [4];
   longint trk_best_c [4][4];
   int     trk_closed [4];
+  int     trk_waiting_strobe [4];
   longint peak_expected [4];
   longint trk_result_e [4];
   longint trk_result_l [4];
@@ -852,6 +872,7 @@ module maloja_pce_tb;
       end
       trk_index[s] = -1;
       trk_closed[s] = 0;
+      trk_waiting_strobe[s] = -1;
       peak_expected[s] = 0;
     end
     for (int c = 0; c < 2; c++) begin
@@ -862,6 +883,7 @@ module maloja_pce_tb;
       resid_t_log[c].delete();
       resid_f_log[c].delete();
     end
+    dl_other_frequency.delete();
     dl_expect_stream = -1;
   endfunction
 
@@ -910,10 +932,15 @@ module maloja_pce_tb;
       trk_result_c[stream][k] = trk_best_c[stream][k];
     trk_closed[stream]++;
 
-    // form the carrier residuals when both streams have closed a window
+    // Pair the windows of a carrier that closed after the same strobe. A window whose partner closed
+    // after another strobe is dropped.
     carrier = stream >> 1;
     other = stream ^ 1;
-    if (trk_closed[stream] == trk_closed[other]) begin
+    if (trk_waiting_strobe[other] != dl_tuser_strobe[stream]) begin
+      trk_waiting_strobe[other] = -1;
+      trk_waiting_strobe[stream] = dl_tuser_strobe[stream];
+    end else begin
+      trk_waiting_strobe[other] = -1;
       sum_t = 0;
       for (int p = 0; p < 2; p++) begin
         int s;
@@ -1062,6 +1089,22 @@ module maloja_pce_tb;
     dropped = 0;
     found = (expected == data) || !dl_word_known[stream];
 
+    // try the other value of a MANUAL write timed around the strobe before
+    if (!found && load && stream < 2 && dl_other_frequency.exists(strobe - 1)) begin
+      logic [31:0] held;
+      held = dl_word[stream].frequency;
+      dl_word[stream].frequency = dl_other_frequency[strobe - 1];
+      expected = dl_expect(stream, 0, load, phase_after, freq_after);
+      if (expected == data) begin
+        found = 1;
+        fail($sformatf("stream %0d: the downlink A word of strobe %0d has frequency %h, MANUAL held %h at it", stream,
+                       strobe - 1, dl_other_frequency[strobe - 1], held));
+      end else begin
+        dl_word[stream].frequency = held;
+        expected = dl_expect(stream, 0, load, phase_after, freq_after);
+      end
+    end
+
     // Search later samples. After a reset, words that were read but never sent may also have
     // advanced the derotator, so those are tried as well.
     if (!found) begin
@@ -1135,6 +1178,8 @@ module maloja_pce_tb;
   bit          core_in_reset = 1;
   longint      tready_reset_edges = 0;
   logic [31:0] cfg_responses [$];
+  longint      rsp_offered_edge = 0;
+  longint      last_response_edge = 0;
   bit          rsp_pending = 0;
   logic [31:0] rsp_pending_data = '0;
   int          rsp_ready_mode = 0;
@@ -1171,6 +1216,8 @@ module maloja_pce_tb;
     // take an uplink beat and offer the next
     if (probe_offered && !(bb_ul_tvalid && bb_ul_tready))
       fail($sformatf("probe beat of stream %0d was not taken at its bb_clk edge", bb_ul_tdest));
+    if (started)
+      ul_take_arrivals();
     if (started && bb_ul_tvalid && bb_ul_tready) begin
       if (!probe_offered)
         ul_accept_beat(int'(bb_ul_tdest), bb_ul_tdata, bb_ul_tuser);
@@ -1223,8 +1270,11 @@ module maloja_pce_tb;
     // collect configuration responses
     if (started && rsp_pending && rst_n && (!cfg_rsp_valid || cfg_rsp_data != rsp_pending_data))
       fail("cfg_rsp_valid or cfg_rsp_data changed while it waited for cfg_rsp_ready");
+    if (started && cfg_rsp_valid && !rsp_pending)
+      rsp_offered_edge = bb_edges - 1;
     if (started && cfg_rsp_valid && cfg_rsp_ready) begin
       cfg_responses.push_back(cfg_rsp_data);
+      last_response_edge = rsp_offered_edge;
       rsp_pending = 0;
     end else begin
       rsp_pending = cfg_rsp_valid;
@@ -1695,7 +1745,7 @@ module maloja_pce_tb;
     return make_word(whole, random_range(0, 65535), 32'(random_range(-300000000, 300000000)), rate);
   endfunction
 
-  // start L1 so that the slot after the flush begins lead bb_clk cycles before strobe index
+  // start L1 with a slot that begins lead bb_clk cycles before strobe index
   task automatic l1_start_before(int index, int lead);
     longint strobe_edge;
     wait_strobe(index - 1);
@@ -1704,12 +1754,11 @@ module maloja_pce_tb;
     strobe_edge = bb_edges + longint'((strobe_time[index - 1] - t_bb) / (2.0 * core_period))
                   + strobe_period[index - 1] / 2;
     l1_plan.delete();
-    l1_plan.push_back(1);
     l1_stream = 0;
     l1_rotation = 0;
     l1_slot_length = 0;
     l1_beat = 0;
-    l1_origin = strobe_edge - lead - 5;
+    l1_origin = strobe_edge - lead - 1;
     l1_on = 1;
     say($sformatf("L1 uplink starts, slot boundary %0d bb_clk cycles before strobe %0d", lead, index));
   endtask
@@ -1858,8 +1907,10 @@ module maloja_pce_tb;
     wait_cycles(100);
     write_manual(0, random_word(0, 1));
 
-    // clamp an advance larger than the fill, to be made up in the next slot
-    wait_strobe(15);
+    // Clamp an advance larger than the fill, to be made up in the next slot. The retard above holds L1
+    // back, so its next slot start can come after the words of the strobe behind it, and the large advance
+    // is written one slot later to keep the slot of advance 0 in between.
+    wait_strobe(16);
     wait_cycles(100);
     write_manual(0, random_word(40, 0));
     while (integer_advance(ul_current[0].advance) != 40 || l1_rotation < 1)
@@ -1871,14 +1922,51 @@ module maloja_pce_tb;
     l1_on = 1;
     wait_strobe(18);
     wait_cycles(1500);
+    if (rf_clamps == 0)
+      fail("the advance was not clamped");
+    run_slot_pause();
     l1_on = 0;
     rf_dl_on = 0;
     wait_cycles(1000);
-    if (rf_clamps == 0)
-      fail("the advance was not clamped");
     check_status("after the slot run");
     clear_status();
     check_status("after clearing STATUS");
+  endtask
+
+  // Pause the uplink for two strobes while every slot gets new words, as in a TDD pattern. The words of
+  // both strobes reach the word latch before L1 starts again, and every slot start from then on must
+  // take the word of the newest strobe.
+  task automatic run_slot_pause();
+    int     first;
+    longint mismatches [2];
+    longint cycles;
+    l1_on = 0;
+    first = strobe_time.size() + 2;
+    say($sformatf("L1 uplink pauses, the next slot starts just before strobe %0d", first));
+    for (int k = first - 2; k < first + 3; k++) begin
+      if (k == first - 1) begin
+        l1_start_before(first, 20);
+        mismatches = ul_mismatches;
+        cycles = rf_valid_cycles;
+      end else
+        wait_strobe(k);
+      wait_cycles(100);
+      write_manual(0, random_word(random_range(-4, 4), 1));
+      write_manual(1, random_word(random_range(-4, 4), 1));
+      say($sformatf("slot %0d: new uplink words written", k));
+    end
+    wait_cycles(1500);
+
+    // compare the slots after the pause
+    if (rf_stops == 0)
+      fail("the uplink pause did not stop the RF reading");
+    if (rf_valid_cycles - cycles < 2048)
+      fail($sformatf("only %0d uplink RF cycles were checked after the pause", rf_valid_cycles - cycles));
+    for (int c = 0; c < 2; c++)
+      if (ul_mismatches[c] != mismatches[c])
+        fail($sformatf("carrier %s after the uplink pause: %0d RF samples lack the word of the newest strobe",
+                       c ? "B" : "A", ul_mismatches[c] - mismatches[c]));
+    say($sformatf("uplink pause: slot starts before strobes %0d to %0d checked", first, first + 2));
   endtask
 
   // fifo: full, empty, overflow, underrun and pointer jumps
@@ -2336,8 +2424,8 @@ module maloja_pce_tb;
   endtask
 
   // Time the computation at the uplink port. It takes PROP_CYCLES clk_div4 cycles from the strobe, so
-  // with carrier A's queue emptied, a tuser beat of stream 0 taken one bb_clk cycle before then finds no
-  // word and sets UL_LATE_A. One taken a bb_clk cycle after it finds the new word, because the words
+  // with carrier A's waiting word taken, a tuser beat of stream 0 taken one bb_clk cycle before then finds
+  // no word and sets UL_LATE_A. One taken a bb_clk cycle after it finds the new word, because the words
   // cross to clk_core as a toggle on the next clk_core edge. Stream 2 follows two edges later.
   task automatic orbit_check_timing();
     int          offsets [2];
@@ -2351,10 +2439,9 @@ module maloja_pce_tb;
       strobe_edge = strobe_edges[strobe_edges.size() - 1];
       probe_edge = strobe_edge + 2 * PROP_CYCLES + offsets[n];
 
-      // empty both carrier queues, which hold at most two words
+      // take the word that waits in each carrier
       probe_rotation(strobe_edge + 40);
-      probe_rotation(strobe_edge + 44);
-      while (bb_edges < strobe_edge + 50)
+      while (bb_edges < strobe_edge + 46)
         @(posedge bb_clk);
       clear_status();
 
@@ -2373,6 +2460,82 @@ module maloja_pce_tb;
                     offsets[n], value[ST_UL_LATE_A]));
     end
     clear_status();
+  endtask
+
+  // read the word readback and ADV_REPORT, ADV_FRACTION and RANGE_RATE with two block reads
+  task automatic orbit_read_result(output logic [31:0] result [15]);
+    int          status;
+    logic [31:0] data [$];
+    cfg_packet('{cfg_header(2, 12, REG_WORD)}, -1, 1, status, data);
+    for (int i = 0; i < 12; i++)
+      result[3 + i] = (status == 0 && data.size() == 12) ? data[i] : 32'hxxxxxxxx;
+    cfg_packet('{cfg_header(2, 3, REG_ADV_REPORT)}, -1, 1, status, data);
+    for (int i = 0; i < 3; i++)
+      result[i] = (status == 0 && data.size() == 3) ? data[i] : 32'hxxxxxxxx;
+  endtask
+
+  function automatic string orbit_result_name(int i);
+    string names [3];
+    names = '{"ADV_REPORT", "ADV_FRACTION", "RANGE_RATE"};
+    return i < 3 ? names[i] : $sformatf("WORD register %0d", i - 3);
+  endfunction
+
+  // Check that manual strobes advance T_NEXT. A computation with a new fix is followed by two manual
+  // strobes, and the next computation must equal one made from a fix dated three slots later. A slot
+  // time of 2^26 is 1024 units of the fix time word.
+  task automatic orbit_check_manual_time(logic [31:0] fix [$]);
+    logic [31:0] at_fix [15];
+    logic [31:0] after_manual [15];
+    logic [31:0] dated [15];
+    logic [31:0] later_fix [$];
+    int          index;
+    int          differences;
+    if (fix.size() != 4) begin
+      fail("orbit manual time: no orbit case left a fix to start from");
+      return;
+    end
+    wait_next_strobe();
+    wait_cycles(20);
+    reg_write('h04, 32'h0400_0000);
+    reg_write('h05, 32'h0);
+    gnss_send(fix, 3);
+    index = strobe_time.size();
+    say($sformatf("orbit manual time: strobe %0d computes at the fix, %0d and %0d are manual", index, index + 1,
+                  index + 2));
+
+    // compute at the fix, then two manual strobes
+    wait_strobe(index);
+    wait_cycles(4100);
+    orbit_read_result(at_fix);
+    reg_write(REG_CONTROL, 32'(CONTROL_MANUAL));
+    wait_strobe(index + 2);
+    wait_cycles(100);
+    reg_write(REG_CONTROL, 32'h0);
+    wait_strobe(index + 3);
+    wait_cycles(4100);
+    orbit_read_result(after_manual);
+
+    // compute from a fix dated three slots after the first
+    later_fix = '{fix[0], fix[1], fix[2], fix[3] + 32'd3072};
+    gnss_send(later_fix, 3);
+    wait_strobe(index + 4);
+    wait_cycles(4100);
+    orbit_read_result(dated);
+    if (strobe_time.size() != index + 5)
+      fail("orbit manual time: the results were read after the following strobe");
+
+    // compare
+    differences = 0;
+    for (int i = 0; i < 15; i++)
+      if (after_manual[i] !== dated[i]) begin
+        differences++;
+        fail($sformatf("orbit manual time: after two manual strobes %s reads %h, a fix three slots later gives %h",
+                       orbit_result_name(i), after_manual[i], dated[i]));
+      end
+    if (dated[0] === at_fix[0] && dated[1] === at_fix[1])
+      fail("orbit manual time: the advance did not move in three slots, so the case shows nothing");
+    say($sformatf("orbit manual time: ADV_REPORT %h %h at the fix, %h %h after the manual strobes, %0d differ",
+                  at_fix[0], at_fix[1], after_manual[0], after_manual[1], differences));
   endtask
 
   // orbit: vector cases from the model
@@ -2449,6 +2612,7 @@ module maloja_pce_tb;
     end
     if (cases == 0)
       fail("no orbit vector case was run");
+    orbit_check_manual_time(fix);
     orbit_check_timing();
 
     // read back the ephemeris set that was written twice
@@ -2551,9 +2715,80 @@ module maloja_pce_tb;
     end
     if (checked < 12)
       fail("too few tracker results were checked");
+    run_tracker_cut();
     rf_dl_on = 0;
     wait_cycles(500);
     check_status("after the tracker run");
+  endtask
+
+  // Cut rf_rst_n while the first words of a slot are read, so that one stream of a carrier loses its
+  // tuser beat. Only the slot of the cut may be spoiled, so from the third slot on each carrier's
+  // residuals must be those of the two windows of one slot. Which streams lose their tuser beat depends
+  // on where the read rotation stands at the strobe, so the cut moves on until one carrier loses one.
+  task automatic run_tracker_cut();
+    int          offsets [4];
+    int          cut;
+    int          found;
+    int          lost;
+    logic [31:0] value;
+    logic [31:0] expected;
+    offsets = '{2, 1, 3, 4};
+    lost = 0;
+    foreach (offsets[n]) begin
+      cut = strobe_time.size() + 1;
+      wait_strobe(cut - 1);
+      #(strobe_time[cut - 1] + real'(strobe_period[cut - 1] + offsets[n]) * core_period + 0.1 - $realtime);
+      dl_strict_tuser = 0;
+      rf_rst_n = 1'b0;
+      say($sformatf("rf_rst_n low for 40 ns from %0d cycles after strobe %0d", offsets[n], cut));
+      #(40.0);
+      rf_rst_n = 1'b1;
+
+      // find the streams that lost their tuser beat
+      wait_cycles(1500);
+      for (int c = 0; c < 2; c++) begin
+        int missing;
+        missing = 0;
+        for (int p = 0; p < 2; p++)
+          if (dl_tuser_strobe[2 * c + p] != cut) begin
+            missing++;
+            say($sformatf("stream %0d lost its tuser beat of slot %0d", 2 * c + p, cut));
+          end
+        if (missing == 1)
+          lost++;
+      end
+      wait_strobe(cut + 1);
+      dl_strict_tuser = 1;
+      if (lost > 0)
+        break;
+    end
+    if (lost == 0) begin
+      fail("no rf_rst_n cut dropped the tuser beat of just one stream of a carrier");
+      return;
+    end
+
+    // compare TRACK with the windows of one slot
+    for (int k = cut + 2; k <= cut + 4; k++) begin
+      wait_strobe(k);
+      wait_cycles(1500);
+      for (int c = 0; c < 2; c++) begin
+        found = -1;
+        foreach (resid_strobe[c][n])
+          if (resid_strobe[c][n] == k + 1)
+            found = n;
+        reg_read(REG_TRACK + c, value);
+        if (found < 0) begin
+          fail($sformatf("TRACK_%s: the bench paired no windows of slot %0d", c ? "B" : "A", k - 1));
+          continue;
+        end
+        expected = {16'(resid_f_log[c][found]), 16'(resid_t_log[c][found])};
+        if (value !== expected)
+          fail($sformatf("TRACK_%s reads %h in slot %0d, after the cut in slot %0d, the windows of slot %0d give %h",
+                         c ? "B" : "A", value, k, cut, k - 1, expected));
+        else
+          say($sformatf("slot %0d: TRACK_%s %h, the windows of slot %0d", k, c ? "B" : "A", value, k - 1));
+      end
+    end
   endtask
 
   // resets: each alone, all together, swept over the clock phases
@@ -2807,6 +3042,73 @@ module maloja_pce_tb;
       fail($sformatf("strobe %0d: the readback was read after the following strobe", index));
   endtask
 
+  // Read the WORD registers back to back while the computation of strobe index runs, then read the
+  // result. Every read must show the last computed word or the new one, and all twelve registers must
+  // change together, so no register shows its new word before another has left its old one.
+  task automatic loop_read_through(int index, output logic [31:0] words [12], output logic [31:0] report [5]);
+    logic [31:0] shown [12];
+    logic [31:0] seen [$];
+    longint      seen_cycle [$];
+    realtime     done;
+    int          status;
+    logic [31:0] data [$];
+    bit          reported [12];
+    int          last_old;
+    int          first_new;
+    int          olds;
+    int          news;
+    for (int i = 0; i < 12; i++) begin
+      shown[i] = loop_last_valid ? loop_last_words[i] : 32'h0;
+      reported[i] = 0;
+    end
+
+    // read until the computation has ended
+    done = strobe_time[index] + real'(4 * PROP_CYCLES + 80) * core_period;
+    while ($realtime < done - 40.0 * core_period) begin
+      cfg_packet('{cfg_header(2, 12, REG_WORD)}, -1, 1, status, data);
+      if (status != 0 || data.size() != 12)
+        break;
+      foreach (data[i]) begin
+        seen.push_back(data[i]);
+        seen_cycle.push_back(to_cycles($realtime - strobe_time[index]));
+      end
+    end
+    loop_read(index, words, report);
+
+    // sort each read into old and new
+    last_old = -1;
+    first_new = seen.size();
+    olds = 0;
+    news = 0;
+    foreach (seen[n]) begin
+      int i;
+      i = n % 12;
+      if (shown[i] === words[i])
+        continue;
+      if (seen[n] === shown[i]) begin
+        olds++;
+        last_old = n;
+      end else if (seen[n] === words[i]) begin
+        news++;
+        if (first_new == seen.size())
+          first_new = n;
+      end else if (!reported[i]) begin
+        reported[i] = 1;
+        fail($sformatf("strobe %0d: WORD %0d read %h about %0d cycles in, not the last computed %h or the new %h",
+                       index, i, seen[n], seen_cycle[n], shown[i], words[i]));
+      end
+    end
+    if (last_old > first_new)
+      fail($sformatf("strobe %0d: WORD %0d showed its new word before WORD %0d left the last computed one",
+                     index, first_new % 12, last_old % 12));
+    if (olds == 0 || news == 0)
+      fail($sformatf("strobe %0d: the reads through the computation saw %0d old and %0d new words, too few",
+                     index, olds, news));
+    else
+      say($sformatf("strobe %0d: %0d WORD reads through the computation, %0d old and %0d new", index, seen.size(),
+                    olds, news));
+  endtask
+
   // check the readback of strobe index against the reference and hand its words to the downlink model
   task automatic loop_accept(int index, logic [2:0] control, logic [31:0] words [12], logic [31:0] report [5],
                              longint base);
@@ -2878,7 +3180,10 @@ module maloja_pce_tb;
     strobe_manual[index] = control[0];
     loop_new_offsets();
     loop_step(control, index);
-    loop_read(index, words, report);
+    if (!control[0] && index > 0 && strobe_manual[index - 1])
+      loop_read_through(index, words, report);
+    else
+      loop_read(index, words, report);
     loop_accept(index, control, words, report, loop_base());
   endtask
 
@@ -2893,6 +3198,9 @@ module maloja_pce_tb;
     end
     loop_take(index, control);
   endtask
+
+  // bb_clk edge on which the response of the last timed write was first offered
+  longint timed_response_edge = 0;
 
   // write one register so that its CRC word is taken on bb_clk edge last_edge
   task automatic reg_write_at(int address, logic [31:0] value, longint last_edge);
@@ -2914,6 +3222,7 @@ module maloja_pce_tb;
       fail($sformatf("the CRC word of the write to %h was taken on bb_clk edge %0d, not %0d", address, bb_edges,
                      last_edge));
     cfg_receive(1, response, timed_out);
+    timed_response_edge = last_response_edge;
     if (!timed_out && response[0][31:28] != 0)
       fail($sformatf("timed write of %h to %h returned status %0d", value, address, response[0][31:28]));
     shadow[address] = value;
@@ -2938,6 +3247,40 @@ module maloja_pce_tb;
     if (strobe_edges[index] != due)
       fail($sformatf("strobe %0d came on bb_clk edge %0d, not %0d", index, strobe_edges[index], due));
     loop_take(index, snapshot);
+  endtask
+
+  // Write the downlink A frequency of the MANUAL words with its CRC word offset bb_clk edges from the
+  // next strobe, which is manual, then take that strobe. The strobe uses the value held at it, so a write
+  // answered on its edge or later is used from the strobe after, and used is set for one used at it.
+  task automatic loop_manual_at(int offset, output int used);
+    int           index;
+    longint       due;
+    logic [31:0]  held;
+    logic [31:0]  written;
+    logic [383:0] all;
+    corr_word_t   word;
+    string        outcome;
+    index = strobe_time.size();
+    due = loop_next_edge();
+    held = shadow_get(REG_MANUAL_DL_A_FREQUENCY);
+    written = held + 32'd9000000;
+    reg_write_at(REG_MANUAL_DL_A_FREQUENCY, written, due + offset);
+    loop_take(index, CONTROL_MANUAL);
+    used = timed_response_edge < strobe_edges[index];
+
+    // set the word that strobe index must hand to the derotator
+    all = strobe_words[index];
+    word = all[96 * 2 +: 96];
+    word.frequency = used ? written : held;
+    all[96 * 2 +: 96] = word;
+    strobe_words[index] = all;
+    dl_other_frequency[index] = used ? held : written;
+    if (used)
+      outcome = "used at it";
+    else
+      outcome = "used from the next strobe";
+    say($sformatf("MANUAL_DL_A frequency %h, CRC word %0d and response %0d bb_clk edges from strobe %0d, %s",
+                  written, offset, timed_response_edge - strobe_edges[index], index, outcome));
   endtask
 
   // set up a loop run after a reset: orbit case, fix and sync sequence
@@ -3125,10 +3468,14 @@ module maloja_pce_tb;
     longint      due;
     int          index;
     int          first_late;
+    int          manual_offsets [4];
+    int          manual_used;
+    int          used_manual;
     bit          used_old;
     bit          used_new;
     logic [2:0]  held;
     held = CONTROL_LOOPS | CONTROL_HOLD;
+    manual_offsets = '{-1, 0, 4, 7};
     release_resets();
     loop_begin({5'd2, 5'd2, 5'd2, 5'd2});
     loop_start();
@@ -3162,6 +3509,12 @@ module maloja_pce_tb;
                        first_late));
       if (used_new && offset >= 0)
         fail($sformatf("a BASE_ADVANCE write taken %0d edges after the strobe was used at it", offset));
+      if (used_new && timed_response_edge >= strobe_edges[index])
+        fail($sformatf("a BASE_ADVANCE write answered %0d bb_clk edges after strobe %0d was used at it",
+                       timed_response_edge - strobe_edges[index], index));
+      if (used_old && !used_new && timed_response_edge < strobe_edges[index])
+        fail($sformatf("a BASE_ADVANCE write answered %0d bb_clk edges before strobe %0d was not used at it",
+                       strobe_edges[index] - timed_response_edge, index));
       if (used_old && first_late == 99)
         first_late = offset;
       loop_accept(index, CONTROL_LOOPS, words, report, used_new ? base_new : base_old);
@@ -3192,6 +3545,18 @@ module maloja_pce_tb;
     // MANUAL in the cycle of a strobe
     loop_next_at(CONTROL_MANUAL | CONTROL_LOOPS, first_late, CONTROL_LOOPS);
     loop_next(CONTROL_MANUAL | CONTROL_LOOPS);
+    loop_next(CONTROL_LOOPS);
+
+    // time MANUAL writes around manual strobes, answered one bb_clk cycle before, in the strobe's cycle,
+    // and 8 and 14 clk_core cycles after
+    loop_next(CONTROL_MANUAL);
+    manual_used = 0;
+    foreach (manual_offsets[n]) begin
+      loop_manual_at(first_late + manual_offsets[n], used_manual);
+      manual_used += used_manual;
+    end
+    if (manual_used != 1)
+      fail($sformatf("%0d of the timed MANUAL writes were answered before their strobe, expected 1", manual_used));
     loop_next(CONTROL_LOOPS);
     say($sformatf("%0d carrier updates, %0d residuals dropped, %0d zeroing strobes, %0d manual strobes",
                   loop_updates, loop_drops, loop_zeroings, loop_manual_strobes));
