@@ -859,6 +859,16 @@ module maloja_pce_tb;
   longint resid_t_log [2][$];
   longint resid_f_log [2][$];
 
+  // Closes wait here while the bench cannot yet tell the strobe after which their beats were read.
+  bit      dl_defer_pairs = 0;
+  realtime dl_tuser_since [4];
+  int      defer_stream [$];
+  int      defer_strobe [$];
+  bit      defer_known [$];
+  longint  defer_e [$];
+  longint  defer_l [$];
+  longint  defer_c [$];
+
   function automatic void dl_reset_model();
     for (int s = 0; s < 4; s++) begin
       dl_phase[s] = '0;
@@ -917,10 +927,6 @@ module maloja_pce_tb;
   endfunction
 
   function automatic void trk_close(int stream);
-    int carrier;
-    int other;
-    longint cross_product [2];
-    longint sum_t;
     if (trk_index[stream] < 0)
       return;
     if (trk_need_l[stream])
@@ -931,14 +937,60 @@ module maloja_pce_tb;
     for (int k = 0; k < 4; k++)
       trk_result_c[stream][k] = trk_best_c[stream][k];
     trk_closed[stream]++;
+    if (dl_defer_pairs) begin
+      defer_stream.push_back(stream);
+      defer_strobe.push_back(dl_tuser_strobe[stream]);
+      defer_known.push_back(1'b0);
+      defer_e.push_back(trk_result_e[stream]);
+      defer_l.push_back(trk_result_l[stream]);
+      for (int k = 0; k < 4; k++)
+        defer_c.push_back(trk_result_c[stream][k]);
+    end else
+      trk_pair(stream, dl_tuser_strobe[stream]);
+  endfunction
+
+  // Settle the waiting closes of a stream at its next beat. A second tuser beat after the same observed
+  // strobe shows that the earlier one was read before that strobe.
+  function automatic void trk_resolve(int stream, bit tuser, int strobe);
+    int s;
+    foreach (defer_stream[n])
+      if (defer_stream[n] == stream && !defer_known[n]) begin
+        defer_known[n] = 1;
+        if (tuser && defer_strobe[n] == strobe)
+          defer_strobe[n]--;
+      end
+
+    // pair the settled closes in order
+    while (defer_known.size() > 0 && defer_known[0]) begin
+      s = defer_stream[0];
+      trk_result_e[s] = defer_e[0];
+      trk_result_l[s] = defer_l[0];
+      for (int k = 0; k < 4; k++)
+        trk_result_c[s][k] = defer_c[k];
+      trk_pair(s, defer_strobe[0]);
+      void'(defer_stream.pop_front());
+      void'(defer_strobe.pop_front());
+      void'(defer_known.pop_front());
+      void'(defer_e.pop_front());
+      void'(defer_l.pop_front());
+      for (int k = 0; k < 4; k++)
+        void'(defer_c.pop_front());
+    end
+  endfunction
+
+  function automatic void trk_pair(int stream, int strobe);
+    int carrier;
+    int other;
+    longint cross_product [2];
+    longint sum_t;
 
     // Pair the windows of a carrier that closed after the same strobe. A window whose partner closed
     // after another strobe is dropped.
     carrier = stream >> 1;
     other = stream ^ 1;
-    if (trk_waiting_strobe[other] != dl_tuser_strobe[stream]) begin
+    if (trk_waiting_strobe[other] != strobe) begin
       trk_waiting_strobe[other] = -1;
-      trk_waiting_strobe[stream] = dl_tuser_strobe[stream];
+      trk_waiting_strobe[stream] = strobe;
     end else begin
       trk_waiting_strobe[other] = -1;
       sum_t = 0;
@@ -1049,9 +1101,10 @@ module maloja_pce_tb;
 
     // expect bb_dl_tuser on the first beat after a strobe
     strobe = strobe_time.size() - 1;
+    trk_resolve(stream, tuser, strobe);
     if (strobe >= 0) begin
       if (dl_tuser_strobe[stream] == strobe) begin
-        if (tuser)
+        if (tuser && !(dl_defer_pairs && dl_tuser_since[stream] < real'(DL_LATENCY + 4) * core_period))
           fail($sformatf("stream %0d: second bb_dl_tuser beat in slot %0d", stream, strobe));
       end else begin
         since = first_valid - strobe_time[strobe];
@@ -1067,6 +1120,7 @@ module maloja_pce_tb;
     load = 0;
     if (tuser && strobe >= 0) begin
       dl_tuser_strobe[stream] = strobe;
+      dl_tuser_since[stream] = first_valid - strobe_time[strobe];
       if (strobe == 0) begin
         dl_word[stream] = '0;
         dl_word_known[stream] = 1;
@@ -2716,6 +2770,7 @@ module maloja_pce_tb;
     if (checked < 12)
       fail("too few tracker results were checked");
     run_tracker_cut();
+    run_tracker_straddle();
     rf_dl_on = 0;
     wait_cycles(500);
     check_status("after the tracker run");
@@ -2789,6 +2844,53 @@ module maloja_pce_tb;
           say($sformatf("slot %0d: TRACK_%s %h, the windows of slot %0d", k, c ? "B" : "A", value, k - 1));
       end
     end
+  endtask
+
+  // Keep the RF side idle for a slot and restart it a little earlier before each next strobe, so that the
+  // first reads of that slot come just ahead of the strobe and the two streams of a carrier can be read on
+  // either side of it. TRACK must pair the windows by the strobe after which their closing beats were read.
+  task automatic run_tracker_straddle();
+    int          leads [6];
+    int          last;
+    int          count [2];
+    logic [31:0] value;
+    logic [31:0] expected;
+    leads = '{34, 30, 26, 22, 18, 14};
+    dl_defer_pairs = 1;
+    foreach (leads[n]) begin
+      // stop the RF side before the next strobe
+      last = strobe_time.size() - 1;
+      #(strobe_time[last] + real'(strobe_period[last] - 100) * core_period - $realtime);
+      rf_dl_on = 0;
+
+      // restart it a lead before the strobe after
+      wait_strobe(last + 1);
+      #(strobe_time[last + 1] + real'(strobe_period[last + 1] - leads[n]) * core_period - $realtime);
+      rf_dl_on = 1;
+      say($sformatf("RF downlink restarts %0d cycles before strobe %0d", leads[n], last + 2));
+      for (int c = 0; c < 2; c++)
+        count[c] = track_count[c];
+
+      // compare TRACK with the windows that the bench paired after that strobe
+      wait_strobe(last + 2);
+      wait_cycles(400);
+      for (int s = 0; s < 4; s++)
+        say($sformatf("stream %0d: last bb_dl_tuser beat read after strobe %0d", s, dl_tuser_strobe[s]));
+      for (int c = 0; c < 2; c++) begin
+        reg_read(REG_TRACK + c, value);
+        expected = {16'(track_f_expected[c]), 16'(track_t_expected[c])};
+        if (track_count[c] == count[c])
+          fail($sformatf("TRACK_%s: the bench paired no windows with the RF restart %0d cycles before strobe %0d",
+                         c ? "B" : "A", leads[n], last + 2));
+        else if (value !== expected)
+          fail($sformatf("TRACK_%s reads %h with the RF restart %0d cycles before strobe %0d, the windows paired by strobe give %h",
+                         c ? "B" : "A", value, leads[n], last + 2, expected));
+        else
+          say($sformatf("TRACK_%s %h with the RF restart %0d cycles before strobe %0d", c ? "B" : "A", value,
+                        leads[n], last + 2));
+      end
+    end
+    dl_defer_pairs = 0;
   endtask
 
   // resets: each alone, all together, swept over the clock phases
