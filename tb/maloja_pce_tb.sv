@@ -1160,7 +1160,8 @@ module maloja_pce_tb;
     end
 
     // Search later samples. After a reset, words that were read but never sent may also have
-    // advanced the derotator, so those are tried as well.
+    // advanced the derotator, so those are tried as well. A tuser beat still loads after them, because
+    // the dropped words were read before the strobe. Without the reload a nonzero rate leaves a phase offset.
     if (!found) begin
       dl_saved_phase = dl_phase[stream];
       dl_saved_freq = dl_freq[stream];
@@ -1168,7 +1169,7 @@ module maloja_pce_tb;
         if (extra > 0)
           dl_advance(stream, extra - 2, 2);
         for (offset = extra; offset + 2 <= dl_raw[stream].size() && offset < 4096; offset++) begin
-          expected = dl_expect(stream, offset, extra > 0 ? 1'b0 : load, phase_after, freq_after);
+          expected = dl_expect(stream, offset, load, phase_after, freq_after);
           if (expected == data) begin
             found = 1;
             dropped = extra;
