@@ -16,32 +16,35 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off** by the specification's definition. The sign-off command passed on run 13's
-final database (SIGNOFF PASS with 27 checks passed, `make signoff` in run 12's fresh clone, `build/` on an
-empty cache folder): setup is met at every corner (+5.0 ps at SS), hold at every corner (+2.15 ps at FF), and
-data slew, LVS, DRC, routing, IR drop, clocks, rtl, bench, coverage and mutants pass. One project check
-fails there: the clock-tree slew check (`make check-clock-slew`) against the constraints' 60 ps, on 3 pins at
-SS (60.8 ps), so `make signoff` ends with an error; sign-off's own clock-pin check passes.
+The design is **not signed off**. The sources now carry the loop-hold change (commit f3bc4df) and five mends
+at the ports (commit 4d7f519): each carrier keeps one waiting uplink word, so a slot start takes the newest
+strobe's word; a manual strobe advances `T_NEXT`; the WORD readback changes only when a computation completes;
+a carrier pairs the tracker windows of one slot; and a manual strobe takes the MANUAL words held at it. No
+layout of these sources has been signed off. Run 15 (`runs/run15_rtl_mend.rst`) lays them out from a fresh
+clone, since release 1.3's database did not survive the move to a new machine and could not take them as an
+ECO. Run 15 was in the detailed routing of its first ECO stage when this was written: synthesis gave 123,056
+cells, setup at SS read -3.47 ps on the global routes after repair and +19.6 ps on the extracted routes before
+the first ECO stage (the flow's own constraints), and the router's violation report of the routed database is
+empty. It has no final database and no sign-off verdict.
 
-Release 1.3 is the final database of run 13, and it is still the latest release. Its stages up to detailed
-routing are run 12's: run 13 took run 12's routed database (flow commit b513864 up to detailed routing, the
-same content keys, built in run 12's clone) and carried it through the ECO stages again at flow commits
-872b688 and 6998ae3. Every item that stays open is in `signoff/pending` with its figure and cause
-(`runs/run13_eco.rst`).
+Release 1.3 is the final database of run 13 and still the latest release. It was made from the sources before
+the loop-hold change and the mends (commit f7ca63b), so it is not the design that these sources describe. The
+sign-off command passed on it (SIGNOFF PASS with 27 checks passed, `make signoff` in run 12's fresh clone,
+`build/` on an empty cache folder): setup +5.0 ps at SS, hold +2.15 ps at FF, and data slew, LVS, DRC, routing,
+IR drop, clocks, rtl, bench, coverage and mutants passed. One project check failed there, the clock-tree slew
+check (`make check-clock-slew`), on 3 pins at SS (60.8 ps against 60). Its stages up to detailed routing are
+run 12's (flow commit b513864), carried through the ECO stages again at 872b688 and 6998ae3 (`runs/run13_eco.rst`).
 
-Run 14, the closing run for release 1.4 (`runs/run14_closing.rst`), is a `make` from a fresh clone with a
-clock wire model fitted to the global routes, a `scan_en` tree built before timing repair and hold repaired on
-the global routes. It reached the first ECO stage in this session: on its routed database no clock-tree pin is
-over 60 ps at SS or FF (worst 58.9 ps, the input of the `clk_core` port's buffer; 56.2 ps below it), setup at SS
-was -8.54 ps on the global routes before detailed routing (run 12: -51.9 ps) and +33.2 ps after the first ECO
-stage. Its clock-tree check missed clk_core's skew at SS (82.3 ps against 80), which a new ECO step trims; the
-hold stage, fill, GDS and the sign-off had not run when this was written, so run 14 has no verdict and release
-1.4 is not made.
+Run 14 (`runs/run14_closing.rst`), the closing run planned for release 1.4 on those older sources, reached its
+hold ECO stage before the machine was replaced, so it has no verdict: on its routed database no clock-tree pin
+was over 60 ps at SS or FF (worst 58.9 ps), and setup at SS was -8.54 ps on the global routes before detailed
+routing (run 12: -51.9 ps).
 
 ## Targets and results
 
-Figures are from run 13, flow commits b513864 to detailed routing and 6998ae3 after it, sign-off at
-f7ca63b (`build/signoff/maloja_pce`, `build/checks`), unless the row names another run.
+Figures are from run 13 (release 1.3, the sources before the loop-hold change and the mends), flow commits
+b513864 to detailed routing and 6998ae3 after it, sign-off at f7ca63b (`build/signoff/maloja_pce`,
+`build/checks`), unless the row names another run.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,13 +63,13 @@ f7ca63b (`build/signoff/maloja_pce`, `build/checks`), unless the row names anoth
 | static IR drop per rail | 3% | 0.36% (2.27 mV) at 62.9 mW on the workload | run 13, sign-off |
 | DRC, LVS | clean | sign-off `drc` and `lvs` pass; router 0 violations | run 13, sign-off |
 | the netlist against the RTL | proved | sign-off `rtl` passes (62 of 56,056 points on random cycles) | run 13, sign-off |
-| throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 | run 13, sign-off `bench` |
+| throughput, uplink and downlink | 8 samples per 9 clk_core cycles | 8.0 and 8.0 on the current sources' RTL | `make bench` at 6594364 (sign-off `bench`, RTL only) |
 | downlink latency, FIFO read to `bb_dl` | 16 clk_core cycles | 14 at most for beats read after the port last held a beat back (`bb_dl_tvalid` high, `bb_dl_tready` low) before their own offer, and 12 with the port never held. Up to 46 under back-pressure (beats read before a hold), which is not bounded | `make check-dl-latency` at a316fb9 (six tracker runs, Verilator 5.046) |
 | divider phase against the slot strobe | fixed, RTL and netlist | 3 core edges, fixed on the RTL and the final netlist | run 13, `make check-divider-phase` |
 | no control output unknown after reset | four-state simulation | passes on the RTL and on the final netlist (1,398 checks) | run 13, `make check-xprop` |
 | outline, 1.2:1, fixed at RTL freeze | die area 42,535 to 42,545 um2 | 42,539.2 um2 (die 225.72 x 188.46 um, core 223.56 x 186.30 um) | run 13, sign-off `goals` |
 | starting utilization | 53% | 52.8% of the core less the PLL keep-out (runs 10 and 12, floorplan); 55.5% placed and routed | run 13, sign-off |
-| cells | about 110,000 at synthesis | 123,179 standard cells at synthesis (sign-off `size` passes; Yosys's `build/flow/1_synth_stat.txt` gives 123,189, the same netlist with its 10 SRAM macros counted), 141,617 placed with scan, buffers and taps | run 13, sign-off |
+| cells | about 110,000 at synthesis | 123,056 standard cells at synthesis of the current sources, 18,388 of them registers (sign-off `size` passes; Yosys's `build/flow/1_synth_stat.txt` gives 123,066, the same netlist with its 10 SRAM macros counted); release 1.3: 123,179 at synthesis, 141,617 placed with scan, buffers and taps | run 15, `signoff run --only design,size` on its synthesis; run 13, sign-off |
 
 Every figure names the run that made it. The records are in `runs/`, with one table in `runs/runs.rst`, and
 `runs/signoff.csv` holds the figures that the closing run's sign-off recorded.
@@ -115,12 +118,15 @@ stages took 31 to 38 minutes, and the last hold ECO 82.5 minutes, since its rout
 without access point and the stage routed again; fill, GDS and sign-off took an hour. In run 14 synthesis to
 placement took 46 minutes (synthesis 36 of them, beside a CI run), the trees, the `scan_en` tree and repair
 15, global route with repair on its routes 27, detailed routing 71.2 minutes at ten threads (42.6 GB) and the
-first ECO stage 50.4 (44.7 GB).
+first ECO stage 50.4 (44.7 GB). In run 15 synthesis took 41 minutes, floorplan to placement 17, the trees, the `scan_en` tree and
+repair 23, global route with repair on its routes 71 (39 of them for hold repair at 13 ps), and detailed
+routing 2 hours 4 minutes, 29 of them beside a second router of the same stage (`runs/run15_rtl_mend.rst`).
 
 ## Release
 
-Release 1.4 is not made: its closing run, run 14, had not passed its hold ECO stage when this was written
-(see above and `runs/run14_closing.rst`).
+No release has been made from the current sources (see above). Release 1.4, planned on the sources before the
+loop-hold change and the mends, was not made: its closing run, run 14, had not passed its hold ECO stage when
+the machine was replaced (`runs/run14_closing.rst`).
 
 Release 1.3 is the final database of run 13. It is not signed off: `make signoff` gave SIGNOFF PASS with 27
 checks passed, but the project's clock-tree slew check fails (3 pins at SS, 60.8 ps). Its stages up to detailed routing are run 12's, built from a fresh clone
@@ -160,24 +166,26 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 
 ## What is open
 
-- Release 1.4: run 14 stopped before its hold ECO stage ended, so it has no sign-off verdict and no final
-  database. Its stages up to the first ECO stage ran at flow commits 25a3217 to 69e6e63 under the content keys
-  of the last commit; the hold stage and those after it run at c3a6339 (`runs/run14_closing.rst`).
-- Clock-tree slew on release 1.3: 3 pins at SS (60.8 ps). Run 14's routed database has none over 60 ps at SS
-  or FF; its worst, 58.9 ps at the `clk_core` port's buffer, is over the 57 ps aimed at.
+- The current sources (the loop-hold change and the five mends at the ports) have no signed-off layout.
+  Run 15 was in its first ECO stage when this was written and has no final database. The gate-level runs of the sign-off, which run the bench's new cases on the netlists, have not run
+  on these sources.
+- Clock-tree slew on release 1.3: 3 pins at SS (60.8 ps). Run 14's routed database had none over 60 ps at SS
+  or FF; its worst, 58.9 ps at the `clk_core` port's buffer, was over the 57 ps aimed at.
 - clk_core skew at SS on run 14's routed database: 82.3 ps against 80, since the slew step puts gates behind a
-  buffer below the tap that the tree stage chose for them. The ECO's skew trim took it to 74.9 ps on the
-  routed database; the tree stage itself is not changed yet.
-- Hold on run 14's routed database: 153 endpoints under the hold ECO's 5 ps at FF after repair at 8 ps on the
-  global routes (routed slack 4.8 ps lower than the global routes' at the 5th percentile); the hold ECO put in
-  201 delay buffers, against the aim of under 100, and routed 390 nets again (run 13: 332 buffers, 30,607
-  nets). A 13 ps margin on the global routes follows from the comparison and was not tried.
-- The first ECO stage routed only 28 nets again but its router took four passes (536 violations after the
-  first), 44 minutes, where the aim for all ECO stages together is 90.
-- The mutant check passes its bars (28 of 30, and 19 of 20 in control logic); the survivors that remain cannot
-  be seen at the ports, for the reasons given in `signoff/pending`.
-- CI took 61.0 minutes at four threads on a shared machine, above its 20-minute aim, because of synthesis and
+  buffer below the tap that the tree stage chose for them. The ECO's skew trim took it to 74.9 ps there; the
+  tree stage itself is not changed.
+- Hold repair on the global routes now keeps 13 ps of margin (from run 14's comparison). In run 15 it put in
+  3,427 buffers and took 39 minutes, so the global-route stage took 71 minutes against run 14's 27; whether the
+  hold ECO then stays under 100 buffers is not known yet.
+- The first ECO stage of run 14 routed only 28 nets again but its router took four passes (536 violations after
+  the first), 44 minutes, where the aim for all ECO stages together is 90.
+- The mutant check passes its bars on the current sources (29 of 30, and 19 of 20 in control logic, `make
+  bench` at 6594364). Of the two survivors, one cannot be seen at the ports and the other, in the new window
+  pairing, shows only around a strobe (`signoff/pending`).
+- CI took 61.0 minutes on a shared machine at four threads, above its 20-minute aim, because of synthesis and
   the mutants (see Building).
-- The integration notes still give figures of runs 9 and 13; release 1.4's views were not made.
-- The loop-hold ECO's stage, sign-off configuration and records are not built (see Loop-hold ECO).
+- The integration notes still give figures of runs 9 and 13, that is of the older sources.
+- The loop-hold ECO on release 1.3's database was not made; the change is in the sources instead (see Loop
+  hold).
+- The Resets table of the interface has a cell that overruns its column (``gnss_rst_n``), so it may not render.
 - The views have not been read by a chip-top flow.
