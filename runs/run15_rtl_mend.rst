@@ -66,7 +66,8 @@ First ECO stage
 On the extracted routes the flow read setup at SS +19.6 ps on its own constraints (run 14: the same stage read
 +33.2 ps after its repair). The slow-wire step buffered six nets whose far loads were over 288 ps at SS (a
 BUFx2, a BUFx4, a BUFx6f and three BUFx12 on 3 to 62 loads), and setup repair found nothing to do.
-The stage was routing the changed nets again when this record was written.
+It routes 12 nets again (run 14: 28). The router met 289 violations after its first pass (run 14: 536) and was
+in its later passes, 42 minutes into the stage, when this record was written.
 
 What was not run
 ----------------
