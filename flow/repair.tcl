@@ -25,10 +25,12 @@ switch $wires {
         global_route -congestion_iterations 100
         estimate_parasitics -global_routing
         global_route -start_incremental
-        # The hold ECO's margin of 5 ps, 4.8 ps for the move from global routes to extracted wires (the 5th
-        # percentile of run 14's endpoints) and 3 ps to spare: at 8 ps, run 14 left 153 endpoints under 5 ps
-        # after routing
-        set margin 13.0
+        # 8 ps: run 14 left 9 endpoints under 0 and 153 under the hold ECO's 5 ps after routing, which the
+        # hold ECO mends. 13 ps (run 15) put in 3,427 buffers in place of 726 and took 39 minutes, since each
+        # buffer is routed again incrementally (the stage: 71 minutes, run 14's 27), and a run from synthesis
+        # to sign-off then no longer fits one working session; the hold ECO's router pass costs about the same
+        # for 10 buffers or 200.
+        set margin 8.0
     }
     default {
         error "REPAIR_WIRES is '$wires', not placement or global_routing"
