@@ -64,17 +64,17 @@ A structure that spans two domains is reset as one unit. The reset of the other 
 two-flop synchronizer, so it is asserted and released on the structure's own clock edges. A port whose own
 domain is not in reset is therefore never changed asynchronously by another domain's reset.
 
-=============  =============================================================  ==========================
-Reset          What it resets                                                 Minimum low time
-=============  =============================================================  ==========================
-``rst_n``      clk_core, clk_div2 and clk_div4 logic, all registers, the      40 ns, with clk_core,
-               RF side of the eight FIFOs and the clk_gnss side of the        clk_rf and clk_gnss
-               GNSS FIFO                                                      running
-``rf_rst_n``   the clk_rf logic, the eight sample FIFOs on both sides and     40 ns, with clk_core and
-               the advance bundle                                             clk_rf running
-``gnss_rst_n`` the clk_gnss logic and the GNSS FIFO on both sides             40 ns, with clk_core and
-                                                                              clk_gnss running
-=============  =============================================================  ==========================
+==============  =============================================================  ==========================
+Reset           What it resets                                                 Minimum low time
+==============  =============================================================  ==========================
+``rst_n``       clk_core, clk_div2 and clk_div4 logic, all registers, the      40 ns, with clk_core,
+                RF side of the eight FIFOs and the clk_gnss side of the        clk_rf and clk_gnss
+                GNSS FIFO                                                      running
+``rf_rst_n``    the clk_rf logic, the eight sample FIFOs on both sides and     40 ns, with clk_core and
+                the advance bundle                                             clk_rf running
+``gnss_rst_n``  the clk_gnss logic and the GNSS FIFO on both sides             40 ns, with clk_core and
+                                                                               clk_gnss running
+==============  =============================================================  ==========================
 
 The effect of each reset alone:
 
@@ -274,7 +274,7 @@ has applied (zero after reset).
 * **Advance bundle.** When R of carrier c reaches the first sample of a slot that has a bundle, the change
   ``D = A - O`` is applied. A positive change skips D samples (R moves forward by D). It is clamped so that the
   sample at the new R is already written in both FIFOs of the carrier, and a clamp sets ``STATUS.ADV_CLAMP``. A
-  negative change sends |D| zero samples in both streams of the carrier while R holds. O then becomes O + D as
+  negative change sends ``|D|`` zero samples in both streams of the carrier while R holds. O then becomes O + D as
   applied, so a clamped advance is made up at the next slot.
 * **Underrun.** If any stream would read a sample that is not written yet, all four streams stop at once,
   ``rf_ul_valid`` falls and ``STATUS.UL_UNDERRUN`` is set. Reading restarts for all four together under the
@@ -283,7 +283,7 @@ has applied (zero after reset).
   clk_rf cycle and never moves back.
 
 Because of the adjustment ``adj`` the phase seen at the RF port is continuous across an advance change that is
-not clamped: after a skip of D samples, and after a gap of |D| zero samples, the carrier phase continues as if
+not clamped: after a skip of D samples, and after a gap of ``|D|`` zero samples, the carrier phase continues as if
 no sample had been skipped or inserted.
 
 RF downlink and baseband downlink

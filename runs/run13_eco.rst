@@ -100,7 +100,7 @@ timing reports:
 ========================  ==========================================  ==========================================
 Check                     Run 12, final database                      Run 13, final database
 ========================  ==========================================  ==========================================
-slack, setup              +8.1 ps (func SS); TT +86.0, FF +125.9;    +5.0 ps (func SS); TT +90.0, FF +127.6;
+slack, setup              +8.1 ps (func SS); TT +86.0, FF +125.9;     +5.0 ps (func SS); TT +90.0, FF +127.6;
                           shift +5.03 ns                              shift +5.02 ns
 slack, hold               -0.63 ps FF (5 scan inputs), TT +3.5,       +2.15 ps FF, TT +7.1, SS +10.1 (both
                           SS +6.8                                     modes)

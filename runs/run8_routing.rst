@@ -1,5 +1,5 @@
 Run 8: repair one corner a session, stopped in detailed routing
-==============================================================
+===============================================================
 
 Run 8 is run 7's netlist with ``scan_out`` gated by ``test_mode``, register clusters of 24 within 40 um, and
 timing repair one corner in a session (commit "Gate each scan_out with test_mode instead of scan_en").
