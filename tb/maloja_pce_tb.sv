@@ -932,21 +932,25 @@ module maloja_pce_tb;
     if (trk_need_l[stream])
       trk_best_l[stream] = 0;
     peak_expected[stream] = (longint'(trk_best_index[stream] & 16'hFFFF) << 16) | (trk_best_m[stream] & 16'hFFFF);
-    trk_result_e[stream] = trk_best_e[stream];
-    trk_result_l[stream] = trk_best_l[stream];
-    for (int k = 0; k < 4; k++)
-      trk_result_c[stream][k] = trk_best_c[stream][k];
     trk_closed[stream]++;
+
+    // A deferred close leaves trk_result alone, because a partner window that waits to be paired still
+    // reads its own stream's results from there.
     if (dl_defer_pairs) begin
       defer_stream.push_back(stream);
       defer_strobe.push_back(dl_tuser_strobe[stream]);
       defer_known.push_back(1'b0);
-      defer_e.push_back(trk_result_e[stream]);
-      defer_l.push_back(trk_result_l[stream]);
+      defer_e.push_back(trk_best_e[stream]);
+      defer_l.push_back(trk_best_l[stream]);
       for (int k = 0; k < 4; k++)
-        defer_c.push_back(trk_result_c[stream][k]);
-    end else
+        defer_c.push_back(trk_best_c[stream][k]);
+    end else begin
+      trk_result_e[stream] = trk_best_e[stream];
+      trk_result_l[stream] = trk_best_l[stream];
+      for (int k = 0; k < 4; k++)
+        trk_result_c[stream][k] = trk_best_c[stream][k];
       trk_pair(stream, dl_tuser_strobe[stream]);
+    end
   endfunction
 
   // Settle the waiting closes of a stream at its next beat. A second tuser beat after the same observed
@@ -2772,6 +2776,7 @@ module maloja_pce_tb;
       fail("too few tracker results were checked");
     run_tracker_cut();
     run_tracker_straddle();
+    run_tracker_lone_word();
     rf_dl_on = 0;
     wait_cycles(500);
     check_status("after the tracker run");
@@ -2890,6 +2895,69 @@ module maloja_pce_tb;
           say($sformatf("TRACK_%s %h with the RF restart %0d cycles before strobe %0d", c ? "B" : "A", value,
                         leads[n], last + 2));
       end
+    end
+    dl_defer_pairs = 0;
+  endtask
+
+  // Idle the RF side through a strobe and then send it one word shortly before the next strobe. The reads
+  // of that word close their windows only after the strobe, while every FIFO stays empty, and TRACK must
+  // still pair them by the strobe before which they were read. Read TRACK before the RF side restarts,
+  // because the restart closes the windows again.
+  task automatic run_tracker_lone_word();
+    int          idle;
+    int          lead;
+    int          closed [4];
+    int          count [2];
+    logic [31:0] value [2];
+    logic [31:0] expected;
+    dl_defer_pairs = 1;
+
+    // idle the RF side through the next strobe
+    rf_dl_on = 0;
+    idle = strobe_time.size();
+    wait_strobe(idle);
+
+    // send one word a lead before the strobe after
+    lead = 34;
+    #(strobe_time[idle] + real'(strobe_period[idle] - lead) * core_period - $realtime);
+    @(negedge clk_rf);
+    rf_dl_on = 1;
+    repeat (2) @(negedge clk_rf);
+    rf_dl_on = 0;
+    say($sformatf("one RF downlink word %0d cycles before strobe %0d", lead, idle + 1));
+    for (int s = 0; s < 4; s++)
+      closed[s] = trk_closed[s];
+    for (int c = 0; c < 2; c++)
+      count[c] = track_count[c];
+
+    // sample TRACK once the closes have reached it
+    wait_strobe(idle + 1);
+    wait_cycles(40);
+    for (int c = 0; c < 2; c++)
+      reg_read(REG_TRACK + c, value[c]);
+
+    // restart the RF side, whose tuser beats settle the strobe of the lone word's beats
+    rf_dl_on = 1;
+    wait_cycles(80);
+
+    // A second tuser beat in every stream shows that the word was read before the strobe.
+    for (int s = 0; s < 4; s++)
+      if (trk_closed[s] != closed[s] + 2)
+        fail($sformatf("stream %0d: %0d windows closed around strobe %0d, so the lone RF word was not read before it",
+                       s, trk_closed[s] - closed[s], idle + 1));
+
+    // compare with the pair that the bench made from the lone word's closes
+    for (int c = 0; c < 2; c++) begin
+      if (track_count[c] == count[c]) begin
+        fail($sformatf("TRACK_%s: the bench paired no windows closed by the lone RF word", c ? "B" : "A"));
+        continue;
+      end
+      expected = {16'(resid_f_log[c][count[c]]), 16'(resid_t_log[c][count[c]])};
+      if (value[c] !== expected)
+        fail($sformatf("TRACK_%s reads %h after the lone RF word before strobe %0d, the windows that it closed give %h",
+                       c ? "B" : "A", value[c], idle + 1, expected));
+      else
+        say($sformatf("TRACK_%s %h after the lone RF word before strobe %0d", c ? "B" : "A", value[c], idle + 1));
     end
     dl_defer_pairs = 0;
   endtask
