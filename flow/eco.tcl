@@ -60,9 +60,8 @@ global_route -start_incremental
 if {$kind eq "setup"} {
     # Slew and capacitance first: in run 10 four nets of 105 to 139 pins that repair's buffering left
     # reached 360 ps at SS on the extracted wires, against the 320 ps limit. repair_design reads no wire of
-    # its own here (EST-0027) and passed a net whose extracted wire took its far loads to 318 ps at SS and
-    # 331 ps at FF in run 12; those loads are buffered from the extraction first.
-    buffer_slow_wires $block $eco_slew_limit $eco_slew_fraction $eco_slew_span
+    # its own here (EST-0027), so the far loads of slow extracted wires are buffered in the hold stage at FF,
+    # where those wires read slower, and share its routing.
     repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
     repair_timing -setup -setup_margin 5 -max_utilization $max_utilization -skip_buffer_removal
 } else {

@@ -59,6 +59,10 @@ foreach name [hold_endpoints [expr {$margin + 20e-12}]] {
 # guides: in run 11 the nets made before it reached detailed routing without guides and stayed unrouted.
 remove_fillers
 global_route -start_incremental
+
+# Buffer the far loads of slow extracted wires first, so that hold is judged with those buffers in
+set slow_buffers [buffer_slow_wires $block $eco_slew_limit $eco_slew_fraction $eco_slew_span]
+puts "Hold ECO: $slow_buffers buffers on slow wires"
 set added {}
 for {set round 1} {$round <= 3} {incr round} {
     set late {}
@@ -93,7 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set late [hold_endpoints $margin]
 puts "Hold ECO: [llength $added] delay buffers, [llength $late] endpoints still under the margin"
-if {![llength $added]} {
+if {![llength $added] && !$slow_buffers} {
     file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit
 }
@@ -101,7 +105,7 @@ if {![llength $added]} {
 # Place the new buffers with every other cell held, each first at its load
 set buffers {}
 foreach inst [$block getInsts] {
-    if {[string match hold_eco_* [$inst getName]]} {
+    if {[string match hold_eco_* [$inst getName]] || [string match eco_slew_buffer* [$inst getName]]} {
         lappend buffers $inst
     }
 }

@@ -106,8 +106,9 @@ proc route_again {block names drc_report} {
     return 1
 }
 
-# Data slew limit of the libraries' pins (ps), which sign-off holds at every corner; the ECO buffers loads over
-# eco_slew_fraction of it at SS, since the same wires read up to 6% slower at FF (run 12: 318 and 331 ps)
+# Data slew limit of the libraries' pins (ps), which sign-off holds at every corner. The hold stage buffers
+# loads over eco_slew_fraction of it at FF, where the same wires read up to 6% slower than at SS (run 12: 318
+# and 331 ps).
 set eco_slew_limit 320.0
 set eco_slew_fraction 0.9
 set eco_slew_span 10.0

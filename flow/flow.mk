@@ -146,8 +146,9 @@ define eco_attempts
 	done
 endef
 
-# ECO: extract; slew, capacitance and setup at SS; extract and report both corners. Hold follows in the
-# next stage, by delay buffers on the pins that need them: repair's hold step put in 2 buffers in run 10.
+# ECO: extract; slew, capacitance and setup at SS; extract and report both corners. Slow wires and hold
+# follow in the next stage, by buffers on the loads that need them: repair's hold step put in 2 buffers in
+# run 10.
 define eco_step
 	$(call eco_attempts,ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6),eco_$(1)_$(basename $(2))_$(4),flow/eco.tcl)
 endef
@@ -165,7 +166,13 @@ $(FLOW_STAMPS)/eco.$(ECO_KEY): | $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/eco_access_pins.txt
 	$(call eco_step,extract,8_route.odb,8_route.spef)
 	$(call eco_step,repair,8_route.odb,8_route.spef,slow,9_eco.odb)
-	$(call eco_step,extract,9_eco.odb,9_eco.spef)
+	# An unchanged database keeps the routed database's extraction
+	if cmp -s $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/9_eco.odb; then \
+	    echo "eco: nothing repaired at SS, so the routed database's extraction stands"; \
+	    cp $(FLOW_BUILD)/8_route.spef $(FLOW_BUILD)/9_eco.spef; \
+	else \
+	    $(call eco_step,extract,9_eco.odb,9_eco.spef); \
+	fi
 	$(call eco_reports,9_eco.odb,9_eco.spef,9_eco)
 	touch $@
 
