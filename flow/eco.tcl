@@ -6,7 +6,7 @@ set build $::env(FLOW_BUILD)
 # ECO_STEP selects one step, each in a session of its own:
 #   extract  ECO_IN -> ECO_SPEF: parasitics of the routed wires. Extraction drops the router's patches
 #            from the database in memory, so this session writes no database.
-#   repair   ECO_IN + ECO_SPEF -> ECO_OUT at ECO_CORNER: hold at fast; slew, capacitance and setup at slow.
+#   repair   ECO_IN + ECO_SPEF -> ECO_OUT at ECO_CORNER: hold at fast, setup at slow.
 #            Where nothing needs repair the database is copied unchanged; otherwise the repairs are placed
 #            with every other cell held, and only the nets whose pins changed and those of new, resized
 #            or moved cells are routed again.
@@ -58,11 +58,9 @@ set places_before [cell_places $block]
 remove_fillers
 global_route -start_incremental
 if {$kind eq "setup"} {
-    # Slew and capacitance first: in run 10 four nets of 105 to 139 pins that repair's buffering left
-    # reached 360 ps at SS on the extracted wires, against the 320 ps limit. repair_design reads no wire of
-    # its own here (EST-0027), so the far loads of slow extracted wires are buffered in the hold stage at FF,
-    # where those wires read slower, and share its routing.
-    repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization
+    # Slew is repaired in the hold stage, from the extracted wires at FF, where they read slower, and routed
+    # with the hold buffers. repair_design is left out here: it reads no extracted wire (EST-0027) but wire
+    # load models, on which it buffered 5 nets of run 16's routed database.
     repair_timing -setup -setup_margin 5 -max_utilization $max_utilization -skip_buffer_removal
 } else {
     repair_timing -hold -hold_margin [expr {$hold_margin / 3.0}] -max_utilization $max_utilization

@@ -146,9 +146,8 @@ define eco_attempts
 	done
 endef
 
-# ECO: extract; slew, capacitance and setup at SS; extract and report both corners. Slow wires and hold
-# follow in the next stage, by buffers on the loads that need them: repair's hold step put in 2 buffers in
-# run 10.
+# ECO: extract; setup at SS; extract and report both corners. Slow wires and hold follow in the next stage,
+# by buffers on the loads that need them: repair's hold step put in 2 buffers in run 10.
 define eco_step
 	$(call eco_attempts,ECO_STEP=$(1) ECO_IN=$(2) ECO_SPEF=$(3) ECO_CORNER=$(4) ECO_OUT=$(5) ECO_REPORT=$(6),eco_$(1)_$(basename $(2))_$(4),flow/eco.tcl)
 endef
