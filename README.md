@@ -8,7 +8,7 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
-![Final layout of run 13: macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk](doc/layout_run13.png)
+![Final database of run 16, without the hold ECO: macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk](doc/layout_run16.png)
 
 The planned size is about 110,000 cells at synthesis, against the requirements' estimate of about 50,000. With
 the correlator at its minimum of 16 taps, synthesis gave 108,422 cells (run 2). The first synthesis (run 1)
@@ -16,16 +16,19 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off**. The sources now carry the loop-hold change (commit f3bc4df) and five mends
-at the ports (commit 4d7f519): each carrier keeps one waiting uplink word, so a slot start takes the newest
-strobe's word; a manual strobe advances `T_NEXT`; the WORD readback changes only when a computation completes;
-a carrier pairs the tracker windows of one slot; and a manual strobe takes the MANUAL words held at it. No
-layout of these sources has been signed off. Run 15 (`runs/run15_rtl_mend.rst`) lays them out from a fresh
-clone, since release 1.3's database did not survive the move to a new machine and could not take them as an
-ECO. Run 15 was in the detailed routing of its first ECO stage when this was written: synthesis gave 123,056
-cells, setup at SS read -3.47 ps on the global routes after repair and +19.6 ps on the extracted routes before
-the first ECO stage (the flow's own constraints), and the router's violation report of the routed database is
-empty. It has no final database and no sign-off verdict.
+The design is **not signed off**. No layout of the current sources has passed a whole sign-off run. Run 16
+routed them clean, but its hold stage stopped on a pin without access point (DRT-1231) and its second attempt
+could not end within the working session. The figures below are of the first ECO stage's database, taken
+through fill and GDS by hand without the hold ECO, on which the sign-off's netlist and layout checks and the
+project's checks ran (`runs/run16_closing.rst`).
+
+The sources carry the loop-hold change (commit f3bc4df) and five mends at the ports (commit 4d7f519): each
+carrier keeps one waiting uplink word, so a slot start takes the newest strobe's word; a manual strobe advances
+`T_NEXT`; the WORD readback changes only when a computation completes; a carrier pairs the tracker windows of
+one slot; and a manual strobe takes the MANUAL words held at it. Run 16 (`runs/run16_closing.rst`) lays them
+out from a fresh clone with `build/` on an empty cache folder, from synthesis (flow commit 4a11323) through the
+ECO stages (a79faaa) to its checks (a79faaa). Runs 14 and 15 did not reach their ends before the
+machine was replaced (`runs/run14_closing.rst`, `runs/run15_rtl_mend.rst`).
 
 Release 1.3 is the final database of run 13 and still the latest release. It was made from the sources before
 the loop-hold change and the mends (commit f7ca63b), so it is not the design that these sources describe. The
@@ -40,7 +43,35 @@ hold ECO stage before the machine was replaced, so it has no verdict: on its rou
 was over 60 ps at SS or FF (worst 58.9 ps), and setup at SS was -8.54 ps on the global routes before detailed
 routing (run 12: -51.9 ps).
 
-## Targets and results
+## Run 16 results
+
+Figures of run 16's final database (the first ECO stage's, without the hold ECO, at flow commit a79faaa),
+from `signoff run --only` of its netlist and layout checks (`build/signoff/layout`, `build/signoff/gatesim`)
+and the project's checks (`make -k checks`), run in the clone at a79faaa. The whole sign-off was not run.
+
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Run 16 | Check |
+|---|---|---|---|
+| setup, every clock | 0 ps at sign-off | met in both modes at every corner; +19.5 ps at SS on the flow's constraints | sign-off `slack`; flow |
+| hold | 0 ps | -4.55 ps at FF, 3 of 54,809 endpoints (no hold ECO in this database; the hold stage put in 81 delay buffers before it stopped) | sign-off `slack` (fails) |
+| data slew | 320 ps | 108 pins over at SS (365.5 ps), 93 at FF (374.2 ps), without the hold stage's slow-wire buffers | sign-off `electrical` (fails) |
+| skew within each domain | 80 ps | SS: clk_core 78.6, clk_div2 103.3 (miss), clk_div4 24.6, clk_rf 21.5 ps; FF: all under 64 ps | `make check-clock-tree` |
+| skew between exchanging registers | 80 ps | 73.1 ps at SS (clk_div2 to clk_core, downlink FIFO read clock to the derotator) | `make check-clock-tree` |
+| insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core up to 366.9 ps (miss), clk_div2 376.9, clk_div4 351.2; FF: 234.4, 237.0, 225.7 ps | `make check-clock-tree` |
+| clock-tree slew, every tree pin | 60 ps | 4 pins over at SS (worst 80.3 ps, below the FIFO unit's clk_div2 gate) | `make check-clock-slew` |
+| SLVT share of cells | at most 28% | 0.72% | `make check-vt-share` |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist (1,398 checks) | `make check-xprop` |
+| the netlists | sign-off | `size`, `structure`, `equiv`, `crossings` pass | sign-off |
+| grid, power, parasitics, corners | sign-off | pass | sign-off |
+| placement, LVS | sign-off | `placement` and `lvs` pass | sign-off |
+| detailed routing | 0 violations | 0, 619,429 um | router |
+| cells | about 110,000 at synthesis | 123,056 at synthesis, 18,388 of them registers (sign-off `size` passes) | sign-off |
+| the bench on the netlists | sign-off `gatesim` | 48 of 96 runs had passed and none failed when the session ended (config, divider, fifo, resets, slot and workload on both netlists); orbit, tracker and the loop runs not yet run on the final netlist | sign-off |
+
+The rtl, routing, drc, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record checks had not
+run when the session ended, nor had the bench, coverage and mutants on this database (they ran at RTL level:
+17 of 17 at 5c6b189, mutants at 4a11323).
+
+## Targets and results of release 1.3
 
 Figures are from run 13 (release 1.3, the sources before the loop-hold change and the mends), flow commits
 b513864 to detailed routing and 6998ae3 after it, sign-off at f7ca63b (`build/signoff/maloja_pce`,
@@ -87,7 +118,7 @@ builds nothing), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP
 | `make bench` | the lock, the design description, the twelve testbench runs, mutants and coverage, through `signoff` |
 | `make unit-tests` | the unit testbenches under `tests/unit` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `gpl`, `place` | one flow stage each, rerun only when an input's content changes |
-| `make cts_gates`, `cts`, `fanout`, `cts_repair`, `grt`, `route`, `eco`, `eco_hold`, `eco_open`, `final` | trees below the clock gates, register trees with the clock-path slew steps, the `scan_en` tree, repair (setup at SS, hold at FF, one corner a session), global route with repair (slew and setup at SS, hold at FF and setup again on the global routes), detailed route, the ECO stages on the routed database (the far loads of slow extracted wires buffered, then slew and setup at SS; hold by delay buffers at FF; any net left without wires routed), fill, final database and GDS |
+| `make cts_gates`, `cts`, `fanout`, `cts_repair`, `grt`, `route`, `eco`, `eco_hold`, `eco_open`, `final` | trees below the clock gates, register trees with the clock-path slew steps, the `scan_en` tree, repair (setup at SS, hold at FF, one corner a session), global route with repair (slew and setup at SS, hold at FF and setup again on the global routes), detailed route, the ECO stages on the routed database (setup at SS, routed again only where that changes something; the far loads of slow extracted wires and hold by buffers at FF, routed together; any net left without wires routed), fill, final database and GDS |
 | `make gds` | the whole flow to `build/flow/final.gds` |
 | `make views` | the hand-off views in `build/views` (see below) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/maloja_pce.toml` with the project's checks and the views beside it; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -120,7 +151,11 @@ placement took 46 minutes (synthesis 36 of them, beside a CI run), the trees, th
 15, global route with repair on its routes 27, detailed routing 71.2 minutes at ten threads (42.6 GB) and the
 first ECO stage 50.4 (44.7 GB). In run 15 synthesis took 41 minutes, floorplan to placement 17, the trees, the `scan_en` tree and
 repair 23, global route with repair on its routes 71 (39 of them for hold repair at 13 ps), and detailed
-routing 2 hours 4 minutes, 29 of them beside a second router of the same stage (`runs/run15_rtl_mend.rst`).
+routing 2 hours 4 minutes, 29 of them beside a second router of the same stage (`runs/run15_rtl_mend.rst`). In run 16 synthesis took 41
+minutes, floorplan to placement 16, the trees, the `scan_en` tree and repair 21, global route with repair on
+its routes 41 (11 of them for hold repair at 8 ps), detailed routing 1 hour 45 minutes at ten threads (43.2 GB),
+and the first ECO stage 8.5 minutes, since it had nothing to route. The hold stage's first attempt stopped
+after 58 minutes (`runs/run16_closing.rst`).
 
 ## Release
 
@@ -166,26 +201,27 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 
 ## What is open
 
-- The current sources (the loop-hold change and the five mends at the ports) have no signed-off layout.
-  Run 15 was in its first ECO stage when this was written and has no final database. The gate-level runs of the sign-off, which run the bench's new cases on the netlists, have not run
-  on these sources.
-- Clock-tree slew on release 1.3: 3 pins at SS (60.8 ps). Run 14's routed database had none over 60 ps at SS
-  or FF; its worst, 58.9 ps at the `clk_core` port's buffer, was over the 57 ps aimed at.
-- clk_core skew at SS on run 14's routed database: 82.3 ps against 80, since the slew step puts gates behind a
-  buffer below the tap that the tree stage chose for them. The ECO's skew trim took it to 74.9 ps there; the
-  tree stage itself is not changed.
-- Hold repair on the global routes now keeps 13 ps of margin (from run 14's comparison). In run 15 it put in
-  3,427 buffers and took 39 minutes, so the global-route stage took 71 minutes against run 14's 27; whether the
-  hold ECO then stays under 100 buffers is not known yet.
-- The first ECO stage of run 14 routed only 28 nets again but its router took four passes (536 violations after
-  the first), 44 minutes, where the aim for all ECO stages together is 90.
-- The mutant check passes its bars on the current sources (29 of 30, and 19 of 20 in control logic, `make
-  bench` at 6594364). Of the two survivors, one cannot be seen at the ports and the other, in the new window
-  pairing, shows only around a strobe (`signoff/pending`).
+- The current sources have no signed-off layout. Run 16's hold stage must be run again (it stopped on DRT-1231
+  in its first attempt), and then the whole sign-off with its gate-level runs and the `--release` run.
+- Clock-tree slew: 4 pins over 60 ps at SS on run 16's database (worst 80.3 ps, the input of the twin buffer
+  below the FIFO unit's clk_div2 gate, and 67.5 ps at the clk_rf root buffer); release 1.3 had 3 (60.8 ps).
+- clk_div2 skew: 103.3 ps at SS on run 16's database against 80 ps (273.6 to 376.9 ps), and clk_core's latest
+  register at 366.9 ps against the 350 ps insertion limit. Their cause was not looked into in this run.
+- clk_core skew: the tree stage still puts gates behind a buffer below the tap that it chose for them (82.3 ps
+  at SS on run 14's routed database). The hold stage's skew trim took clk_core from 288.2 to 366.9 ps at SS to 288.2
+  to 364.6 ps in run 16 (15 buffers swapped); the tree stage itself is not changed.
+- Slew of the extracted wires is repaired at FF only, in the hold stage (3 buffers in run 16). A net that is
+  slow at SS alone is not buffered. The first ECO stage no longer runs `repair_design`, which judged slew on wire
+  load models there, so in run 16 it found nothing to repair at SS and routed nothing.
+- The mutant check passes its bars (27 of 30 and 19 of 20, `make bench` at 4a11323). Survivors 7, 10 and 25 cannot be seen at the ports, by reasoning from the RTL
+  that no proof backs. Survivor 93 is killed by the tracker run's lone-word case on a copy mutated by hand,
+  and the mutant check has not run since that case came in (`signoff/pending`).
+- A window of the downlink tracker takes its stream's slot count when it reaches the residual logic, so a
+  window whose closing beat was read shortly before a strobe can take the next slot's count. Found by
+  reasoning and not shown by a test (`signoff/pending`, dl_window_pairing).
 - CI took 61.0 minutes on a shared machine at four threads, above its 20-minute aim, because of synthesis and
   the mutants (see Building).
 - The integration notes still give figures of runs 9 and 13, that is of the older sources.
 - The loop-hold ECO on release 1.3's database was not made; the change is in the sources instead (see Loop
   hold).
-- The Resets table of the interface has a cell that overruns its column (``gnss_rst_n``), so it may not render.
 - The views have not been read by a chip-top flow.
