@@ -27,7 +27,7 @@ carrier keeps one waiting uplink word, so a slot start takes the newest strobe's
 `T_NEXT`; the WORD readback changes only when a computation completes; a carrier pairs the tracker windows of
 one slot; and a manual strobe takes the MANUAL words held at it. Run 16 (`runs/run16_closing.rst`) lays them
 out from a fresh clone with `build/` on an empty cache folder, from synthesis (flow commit 4a11323) through the
-ECO stages (a79faaa) to its checks (a79faaa). Runs 14 and 15 did not reach their ends before the
+ECO stages and its checks (a79faaa). Runs 14 and 15 did not reach their ends before the
 machine was replaced (`runs/run14_closing.rst`, `runs/run15_rtl_mend.rst`).
 
 Release 1.3 is the final database of run 13 and still the latest release. It was made from the sources before
