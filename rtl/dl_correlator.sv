@@ -9,12 +9,14 @@ module dl_correlator #(
   input  logic                                   sample_valid,
   input  logic [1:0]                             sample_stream,
   input  logic                                   sample_first,
+  input  logic [1:0]                             sample_epoch,
   input  logic signed [15:0]                     sample_i,
   input  logic signed [15:0]                     sample_q,
   input  logic [2*TAPS-1:0]                      sync_taps,
   output logic [3:0]                             corr_valid,
   output logic [1:0]                             corr_stream,
   output logic                                   corr_first,
+  output logic [1:0]                             corr_epoch,
   output logic [15:0]                            corr_magnitude,
   output logic signed [10+$clog2(TAPS/2)-1:0]    corr_c1_i,
   output logic signed [10+$clog2(TAPS/2)-1:0]    corr_c1_q,
@@ -69,6 +71,7 @@ module dl_correlator #(
   logic [1:0]          round_stream;
   logic [3:0]          round_select;
   logic                round_first;
+  logic [1:0]          round_epoch;
 
   assign rounded = {round8(sample_q), round8(sample_i)};
 
@@ -117,6 +120,7 @@ module dl_correlator #(
     round_stream <= sample_stream;
     round_select <= 4'b0001 << sample_stream;
     round_first  <= sample_first;
+    round_epoch  <= sample_epoch;
   end
 
   // Select the stream's line with a one-hot code and register it, because the select fans out
@@ -180,6 +184,7 @@ module dl_correlator #(
   logic [TAG_DELAY-1:0] tag_valid;
   logic [1:0]           tag_stream [TAG_DELAY];
   logic [TAG_DELAY-1:0] tag_first;
+  logic [1:0]           tag_epoch [TAG_DELAY];
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -191,9 +196,11 @@ module dl_correlator #(
 
   always_ff @(posedge clk) begin
     tag_stream[0] <= round_stream;
+    tag_epoch[0]  <= round_epoch;
     tag_first     <= {tag_first[TAG_DELAY-2:0], round_first};
     for (int i = 1; i < TAG_DELAY; i++) begin
       tag_stream[i] <= tag_stream[i-1];
+      tag_epoch[i]  <= tag_epoch[i-1];
     end
   end
 
@@ -201,6 +208,7 @@ module dl_correlator #(
   logic                         full_valid;
   logic [1:0]                   full_stream;
   logic                         full_first;
+  logic [1:0]                   full_epoch;
   logic signed [FULL_WIDTH-1:0] sum_i;
   logic signed [FULL_WIDTH-1:0] sum_q;
   logic [FULL_WIDTH-1:0]        folded_i;
@@ -226,6 +234,7 @@ module dl_correlator #(
   always_ff @(posedge clk) begin
     full_stream <= tag_stream[TAG_DELAY-1];
     full_first  <= tag_first[TAG_DELAY-1];
+    full_epoch  <= tag_epoch[TAG_DELAY-1];
     folded_i    <= sum_i ^ {FULL_WIDTH{sum_i[FULL_WIDTH-1]}};
     folded_q    <= sum_q ^ {FULL_WIDTH{sum_q[FULL_WIDTH-1]}};
     negative_i  <= sum_i[FULL_WIDTH-1];
@@ -248,6 +257,7 @@ module dl_correlator #(
   always_ff @(posedge clk) begin
     corr_stream    <= full_stream;
     corr_first     <= full_first;
+    corr_epoch     <= full_epoch;
     corr_magnitude <= magnitude_sum(folded_i, negative_i, folded_q, negative_q);
     corr_c1_i      <= full_c1_i;
     corr_c1_q      <= full_c1_q;

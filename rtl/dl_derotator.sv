@@ -10,6 +10,7 @@ module dl_derotator
   input  logic               dl_rd_en,
   input  logic [1:0]         dl_rd_stream,
   input  logic               read_first,
+  input  logic [1:0]         read_epoch,
   input  logic               read_load,
   input  logic [31:0]        read_frequency,
   input  logic [31:0]        read_rate,
@@ -17,6 +18,7 @@ module dl_derotator
   output logic               sample_valid,
   output logic [1:0]         sample_stream,
   output logic               sample_first,
+  output logic [1:0]         sample_epoch,
   output logic signed [15:0] sample_i,
   output logic signed [15:0] sample_q,
   output logic               beat_valid,
@@ -41,6 +43,7 @@ module dl_derotator
   logic [1:0]  acc_stream;
   logic        acc_load;
   logic        acc_first;
+  logic [1:0]  acc_epoch;
   logic        acc_lead;
   logic [31:0] acc_frequency;
   logic [31:0] acc_rate;
@@ -61,6 +64,7 @@ module dl_derotator
       acc_stream    <= dl_rd_stream;
       acc_load      <= read_load;
       acc_first     <= read_first;
+      acc_epoch     <= read_epoch;
       acc_lead      <= 1'b1;
       acc_frequency <= read_frequency;
       acc_rate      <= read_rate;
@@ -139,6 +143,7 @@ module dl_derotator
   logic [TAG_DELAY-1:0] tag_valid;
   logic [1:0]           tag_stream [TAG_DELAY];
   logic [TAG_DELAY-1:0] tag_first;
+  logic [1:0]           tag_epoch [TAG_DELAY];
   logic [TAG_DELAY-1:0] tag_lead;
 
   always_ff @(posedge clk_core) begin
@@ -151,16 +156,19 @@ module dl_derotator
 
   always_ff @(posedge clk_core) begin
     tag_stream[0] <= acc_stream;
+    tag_epoch[0]  <= acc_epoch;
     tag_first     <= {tag_first[TAG_DELAY-2:0], acc_first};
     tag_lead      <= {tag_lead[TAG_DELAY-2:0], acc_lead};
     for (int i = 1; i < TAG_DELAY; i++) begin
       tag_stream[i] <= tag_stream[i-1];
+      tag_epoch[i]  <= tag_epoch[i-1];
     end
   end
 
   assign sample_valid  = tag_valid[TAG_DELAY-1];
   assign sample_stream = tag_stream[TAG_DELAY-1];
   assign sample_first  = tag_first[TAG_DELAY-1];
+  assign sample_epoch  = tag_epoch[TAG_DELAY-1];
   assign sample_i      = y_i;
   assign sample_q      = y_q;
 

@@ -15,7 +15,7 @@ module dl_read_schedule
   output logic        dl_rd_en,
   output logic [1:0]  dl_rd_stream,
   output logic        read_first,
-  output logic [1:0]  first_epoch [4],
+  output logic [1:0]  read_epoch,
   output logic        read_load,
   output logic [31:0] read_frequency,
   output logic [31:0] read_rate
@@ -73,9 +73,9 @@ module dl_read_schedule
     end
   end
 
-  // count slots at each stream's first read
-  // A carrier pairs the windows that first reads after the same strobe close, so each stream keeps the
-  // slot count of its last first read. The count outlives rf_rst_n, which can drop a read first beat.
+  // Count slot strobes. Each read takes the count of the strobe it follows, and the count travels
+  // with the beat, so that a carrier pairs the windows that first beats read after the same strobe
+  // close. The count outlives rf_rst_n, which can drop a read first beat.
   logic [1:0] slot_epoch;
   logic [1:0] epoch_now;
 
@@ -84,12 +84,8 @@ module dl_read_schedule
   always_ff @(posedge clk_div2) begin
     if (rst_core) begin
       slot_epoch <= 2'd0;
-      for (int s = 0; s < 4; s++)
-        first_epoch[s] <= 2'd0;
     end else begin
       slot_epoch <= epoch_now;
-      if (read_now && first_now[next_stream])
-        first_epoch[next_stream] <= epoch_now;
     end
   end
 
@@ -98,6 +94,7 @@ module dl_read_schedule
       dl_rd_en     <= 1'b0;
       dl_rd_stream <= 2'd0;
       read_first   <= 1'b0;
+      read_epoch   <= 2'd0;
       read_load    <= 1'b0;
       next_stream  <= 2'd0;
       outstanding  <= 4'd0;
@@ -107,6 +104,7 @@ module dl_read_schedule
       if (read_now) begin
         dl_rd_stream <= next_stream;
         read_first   <= first_now[next_stream];
+        read_epoch   <= epoch_now;
         read_load    <= first_now[next_stream] && load_now[next_stream];
         next_stream  <= next_stream + 2'd1;
       end

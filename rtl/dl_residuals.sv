@@ -6,7 +6,7 @@ module dl_residuals #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic [3:0]              close,
-  input  logic [1:0]              first_epoch [4],
+  input  logic [1:0]              close_epoch,
   input  logic [15:0]             early [4],
   input  logic [15:0]             late [4],
   input  logic signed [WIDTH-1:0] peak_c1_i [4],
@@ -39,7 +39,7 @@ module dl_residuals #(
     rst_local <= rst;
   end
 
-  // take the closing window's peak
+  // take the closing window's peak and the slot count carried by the beat that closes it
   logic                    record_valid;
   logic [1:0]              record_stream;
   logic [1:0]              record_epoch;
@@ -62,7 +62,7 @@ module dl_residuals #(
   always_ff @(posedge clk) begin
     if (|close) begin
       record_stream <= {close[3] || close[2], close[3] || close[1]};
-      record_epoch  <= '0;
+      record_epoch  <= close_epoch;
       record_early  <= '0;
       record_late   <= '0;
       record_c1_i   <= '0;
@@ -71,7 +71,6 @@ module dl_residuals #(
       record_c2_q   <= '0;
       for (int s = 0; s < 4; s++) begin
         if (close[s]) begin
-          record_epoch <= first_epoch[s];
           record_early <= early[s];
           record_late  <= late[s];
           record_c1_i  <= peak_c1_i[s];

@@ -53,7 +53,7 @@ module dl_tracker
   // FIFO read schedule
   logic        buffer_pop;
   logic        read_first;
-  logic [1:0]  first_epoch [4];
+  logic [1:0]  read_epoch;
   logic        read_load;
   logic [31:0] read_frequency;
   logic [31:0] read_rate;
@@ -71,7 +71,7 @@ module dl_tracker
     .dl_rd_en       (dl_rd_en),
     .dl_rd_stream   (dl_rd_stream),
     .read_first     (read_first),
-    .first_epoch    (first_epoch),
+    .read_epoch     (read_epoch),
     .read_load      (read_load),
     .read_frequency (read_frequency),
     .read_rate      (read_rate)
@@ -81,6 +81,7 @@ module dl_tracker
   logic               sample_valid;
   logic [1:0]         sample_stream;
   logic               sample_first;
+  logic [1:0]         sample_epoch;
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic               beat_valid;
@@ -96,6 +97,7 @@ module dl_tracker
     .dl_rd_en       (dl_rd_en),
     .dl_rd_stream   (dl_rd_stream),
     .read_first     (read_first),
+    .read_epoch     (read_epoch),
     .read_load      (read_load),
     .read_frequency (read_frequency),
     .read_rate      (read_rate),
@@ -103,6 +105,7 @@ module dl_tracker
     .sample_valid   (sample_valid),
     .sample_stream  (sample_stream),
     .sample_first   (sample_first),
+    .sample_epoch   (sample_epoch),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .beat_valid     (beat_valid),
@@ -133,6 +136,7 @@ module dl_tracker
   logic [3:0]                   corr_valid;
   logic [1:0]                   corr_stream;
   logic                         corr_first;
+  logic [1:0]                   corr_epoch;
   logic [15:0]                  corr_magnitude;
   logic signed [HALF_WIDTH-1:0] corr_c1_i;
   logic signed [HALF_WIDTH-1:0] corr_c1_q;
@@ -148,12 +152,14 @@ module dl_tracker
     .sample_valid   (sample_valid),
     .sample_stream  (sample_stream),
     .sample_first   (sample_first),
+    .sample_epoch   (sample_epoch),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sync_taps      (sync_taps),
     .corr_valid     (corr_valid),
     .corr_stream    (corr_stream),
     .corr_first     (corr_first),
+    .corr_epoch     (corr_epoch),
     .corr_magnitude (corr_magnitude),
     .corr_c1_i      (corr_c1_i),
     .corr_c1_q      (corr_c1_q),
@@ -202,7 +208,7 @@ module dl_tracker
     .clk         (clk_core),
     .rst         (rst_core),
     .close       (close),
-    .first_epoch (first_epoch),
+    .close_epoch (corr_epoch),
     .early       (early),
     .late        (late),
     .peak_c1_i   (peak_c1_i),
