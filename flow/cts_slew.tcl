@@ -172,12 +172,28 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         # root's four buffers went from 67 to 80 ps with two twins, and each half gets a buffer of its own
         set parent [[$inst findITerm A] getNet]
         set parent_driver [$parent getFirstOutput]
-        # A clock gate above has no A pin
-        set parent_input NULL
+        set root 0
+        set gate NULL
         if {$parent_driver ne "NULL"} {
-            set parent_input [[$parent_driver getInst] findITerm A]
+            set parent_inst [$parent_driver getInst]
+            set parent_input [$parent_inst findITerm A]
+            if {[string match ICG* [[$parent_inst getMaster] getName]]} {
+                set gate $parent_inst
+            } elseif {$parent_input ne "NULL" && [llength [[$parent_input getNet] getBTerms]]} {
+                set root 1
+            }
         }
-        if {$parent_input ne "NULL" && [llength [[$parent_input getNet] getBTerms]]} {
+        # A clock gate above the root takes twice its drive with the twin: in run 16 the FIFO unit's clk_div2
+        # gate, an ICGx2, drove its root buffer and a twin 44 um away, and its output reached 79 ps at SS
+        if {$gate ne "NULL"} {
+            set at [lsearch -exact $::cts_gate_sizes [[$gate getMaster] getName]]
+            if {$at >= 0 && $at + 1 < [llength $::cts_gate_sizes]} {
+                set bigger [lindex $::cts_gate_sizes [expr {min($at + 2, [llength $::cts_gate_sizes] - 1)}]]
+                puts [format "Clock slew: %s, above a twin, %s to %s" [$gate getName] [[$gate getMaster] getName] $bigger]
+                $gate swapMaster [[ord::get_db] findMaster $bigger]
+            }
+        }
+        if {$root} {
             foreach half [list $first $second] {
                 drive_group $net $half $group_master clkbuf_level_[incr added]
             }

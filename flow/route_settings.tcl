@@ -42,6 +42,7 @@ set cts_net_slew 53
 set cts_many_loads 18
 set cts_port_slew 50
 set cts_port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 # Widest spread of registers on one leaf of a gated tree before its leaves get another level, in groups of 12
 set cts_leaf_span 80
 set cts_leaf_group 12
