@@ -30,6 +30,9 @@ proc cell_places {block} {
 
 # Legalize only the cells that are new or have a new master, with every other cell held where it is
 # Cells that were not PLACED, and so not held by their status alone, moved too in run 10 (141 of them).
+# New cells keep one site free on each side. In run 16 the hold stage's routing kept 31 M1 spacing violations,
+# where it draws no wire, from its first pass through its second, and its third pass stopped on DRT-1231 at a
+# pin that no change touched.
 proc legalize_changed {block places_before} {
     set statuses {}
     dict for {name place} [cell_places $block] {
@@ -37,6 +40,9 @@ proc legalize_changed {block places_before} {
         if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [lindex $place 0]} {
             dict set statuses $name [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
+        } elseif {![dict exists $places_before $name]} {
+            # set_placement_padding -instances takes timer names, whose brackets read as a pattern
+            dpl::set_padding_inst $inst 1 1
         }
     }
     detailed_placement
@@ -108,7 +114,8 @@ proc route_again {block names drc_report} {
 
 # Data slew limit of the libraries' pins (ps), which sign-off holds at every corner. The hold stage buffers
 # loads over eco_slew_fraction of it at FF, where the same wires read up to 6% slower than at SS (run 12: 318
-# and 331 ps).
+# and 331 ps), and at SS, where a weak driver reads slower than at FF: in run 16 an INVx1 drove 330 ps into
+# an output port's buffer at SS and stayed under the bound at FF.
 set eco_slew_limit 320.0
 set eco_slew_fraction 0.9
 set eco_slew_span 10.0
@@ -118,19 +125,19 @@ set eco_slew_buffers {2 BUFx2_ASAP7_75t_L 4 BUFx4_ASAP7_75t_L 6 BUFx6f_ASAP7_75t
 set eco_slew_load_per_drive 3.0
 set eco_wire_capacitance 0.2
 
-# Buffer the far loads of each signal net whose wire, as extracted, brings a load's slew above a fraction of
-# the data slew limit. Repair's slew step judges a net by the estimate it made at placement: in run 12 a
-# BUFx10 from placement repair (net16187) drove 49 loads 20 to 35 um away over 3.9 kOhm of routed wire, and
-# read 318 ps at SS and 331 ps at FF at its far loads (limit 320 ps) while the ECO's slew repair passed it.
-# Each such net gets one buffer at the middle of its loads over the bound, which then hang on it, so that the
-# long wire carries one input in place of theirs. The buffer is the smallest whose drive takes the loads'
-# pins and the wire across them. Clock nets are the tree's and are left alone; nets shorter than min_span_um
-# are not read. Returns the number of buffers.
-proc buffer_slow_wires {block limit_ps fraction min_span_um} {
+# Slow wires list, written at SS by the skew trim's session and read by the delay-buffer step at FF
+proc slow_wires_file {} {
+    return $::env(FLOW_BUILD)/eco_slow_wires.txt
+}
+
+# Load pins of each signal net whose wire, as extracted, brings a load's slew above a fraction of the data
+# slew limit, at the corner loaded: a dict from net name to pin names. Clock nets are the tree's and are left
+# alone; nets shorter than min_span_um are not read.
+proc slow_wire_loads {block limit_ps fraction min_span_um} {
     set units [$block getDbUnitsPerMicron]
     # The pins' slew property is in the libraries' unit, ps
     set bound [expr {$limit_ps * $fraction}]
-    set count 0
+    set slow_nets {}
     foreach net [get_nets *] {
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getITerms]] < 2} {
@@ -140,27 +147,96 @@ proc buffer_slow_wires {block limit_ps fraction min_span_um} {
         if {[$box dx] + [$box dy] < $min_span_um * $units} {
             continue
         }
-        set slow {}
-        set xs {}
-        set ys {}
         set loads [get_pins -of_objects $net -filter "direction==input"]
         if {![llength $loads] || [llength [get_property [lindex $loads 0] clocks]]} {
             continue
         }
+        set slow {}
         foreach pin $loads {
-            if {[get_property $pin slew_max] <= $bound} {
-                continue
+            if {[get_property $pin slew_max] > $bound} {
+                lappend slow [get_full_name $pin]
             }
-            lappend slow $pin
+        }
+        if {[llength $slow]} {
+            dict set slow_nets [get_full_name $net] $slow
+        }
+    }
+    return $slow_nets
+}
+
+# Write the slow wires of the corner loaded, a net and its slow loads a line
+proc write_slow_wires {block limit_ps fraction min_span_um} {
+    set slow_nets [slow_wire_loads $block $limit_ps $fraction $min_span_um]
+    set channel [open [slow_wires_file] w]
+    dict for {net pins} $slow_nets {
+        puts $channel [list $net {*}$pins]
+    }
+    close $channel
+    puts "ECO: [dict size $slow_nets] slow wires listed in [slow_wires_file]"
+}
+
+# Buffer the slow loads of each slow wire, at the corner loaded and as listed in the slow wires file. Repair's
+# slew step judges a net by the estimate it made at placement: in run 12 a BUFx10 from placement repair
+# (net16187) drove 49 loads 20 to 35 um away over 3.9 kOhm of routed wire, and read 318 ps at SS and 331 ps at
+# FF at its far loads (limit 320 ps) while the ECO's slew repair passed it. Each such net gets one buffer at
+# the middle of its slow loads, which then hang on it, so that the long wire carries one input in place of
+# theirs. A net with one load gets its buffer at the driver instead, so that the buffer drives the long wire.
+# The buffer is the smallest whose drive takes the loads' pins and the wire across them. Returns the number
+# of buffers.
+proc buffer_slow_wires {block limit_ps fraction min_span_um} {
+    set units [$block getDbUnitsPerMicron]
+    if {![file readable [slow_wires_file]]} {
+        error "slow wires file [slow_wires_file] not found"
+    }
+    set slow_nets [slow_wire_loads $block $limit_ps $fraction $min_span_um]
+    set channel [open [slow_wires_file]]
+    foreach line [split [read $channel] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        set pins [lrange $line 1 end]
+        if {[dict exists $slow_nets [lindex $line 0]]} {
+            set pins [lsort -unique [concat $pins [dict get $slow_nets [lindex $line 0]]]]
+        }
+        dict set slow_nets [lindex $line 0] $pins
+    }
+    close $channel
+    # Nets and pins are found by walking the nets, since a flattened name's brackets read as a pattern
+    set count 0
+    foreach net [get_nets *] {
+        set name [get_full_name $net]
+        if {![dict exists $slow_nets $name]} {
+            continue
+        }
+        set pin_names [dict get $slow_nets $name]
+        dict unset slow_nets $name
+        set slow {}
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            if {[get_full_name $pin] in $pin_names} {
+                lappend slow $pin
+            }
+        }
+        if {[llength $slow] != [llength $pin_names]} {
+            error "slow wire $name: [llength $pin_names] pins listed, [llength $slow] found"
+        }
+        set xs {}
+        set ys {}
+        foreach pin $slow {
             set inst_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
             lappend xs [expr {0.5 * ([$inst_box xMin] + [$inst_box xMax]) / $units}]
             lappend ys [expr {0.5 * ([$inst_box yMin] + [$inst_box yMax]) / $units}]
         }
-        if {![llength $slow]} {
-            continue
-        }
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        set drivers [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $loads] == 1 && [llength $drivers] == 1} {
+            set driver_box [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getBBox]
+            lappend xs [expr {0.5 * ([$driver_box xMin] + [$driver_box xMax]) / $units}]
+            lappend ys [expr {0.5 * ([$driver_box yMin] + [$driver_box yMax]) / $units}]
+            set x [lindex $xs end]
+            set y [lindex $ys end]
+        }
         set load [slow_load $slow $xs $ys]
         set buffer_cell [lindex $::eco_slew_buffers end]
         foreach {drive cell} $::eco_slew_buffers {
@@ -169,12 +245,15 @@ proc buffer_slow_wires {block limit_ps fraction min_span_um} {
                 break
             }
         }
-        puts [format "ECO: %s: %d loads over %.0f ps, %.1f fF, %s at (%.1f, %.1f) um" [get_full_name $net] \
-                  [llength $slow] $bound $load $buffer_cell $x $y]
+        puts [format "ECO: %s: %d slow loads, %.1f fF, %s at (%.1f, %.1f) um" $name [llength $slow] $load \
+                  $buffer_cell $x $y]
         # Without -buffer_name the command crashes while naming the buffer
         insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $slow -location [list $x $y] \
             -buffer_name eco_slew_buffer -net_name eco_slew_net
         incr count
+    }
+    if {[dict size $slow_nets]} {
+        error "slow wires not found: [dict keys $slow_nets]"
     }
     return $count
 }
