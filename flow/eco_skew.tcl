@@ -79,21 +79,72 @@ proc sink_setup_slacks {arrivals direction} {
     return $slacks
 }
 
-# Swap to SLVT the LVT tree buffers above late registers. A buffer qualifies when a register below it is
-# later than the bound (the earliest of its clock plus the skew target, or the insertion target if that is
-# earlier), none is within skew_room of the earliest, and every one has skew_setup_room of setup slack at SS,
-# since its clock then comes earlier. A pass swaps every buffer on a path at once, which took up to 20 ps off
-# a register in run 16's trees, so skew_room keeps the earliest registers where they are. The slew step's gate
-# buffers put each gate that they drive one buffer below the arrival that the tree stage chose for it: in run
-# 14 the correlator's line gates sat behind one (82.3 ps of skew at SS, limit 80). In run 16 clk_core's line 0
-# reached 366.9 ps (insertion limit 350) three buffers below its gate, and the configuration unit's clk_div2
-# registers 376.9 ps where the uplink's had 273.6 ps (103.3 ps of skew). An SLVT buffer has the same footprint
-# and pins, so the swap needs no routing.
+# Swap to another flavour each LVT tree buffer whose registers all lie between low and high and one of them
+# above need, unless one has under skew_setup_room of setup slack in its slacks. Prints the new spread of the
+# clock's registers and returns the number of buffers swapped.
+proc swap_tree_buffers {clock arrivals slacks low high need flavour} {
+    set swapped 0
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF*_ASAP7_75t_L $master] || [[$inst getFirstOutput] getNet] eq "NULL"
+            || [[[$inst getFirstOutput] getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks [sinks_below $inst]
+        if {![llength $sinks]} {
+            continue
+        }
+        set take 1
+        set over 0
+        set room 1
+        foreach sink $sinks {
+            if {![dict exists $arrivals $sink] || [dict get $arrivals $sink] <= $low
+                || [dict get $arrivals $sink] >= $high} {
+                set take 0
+                break
+            }
+            if {[dict get $arrivals $sink] > $need} {
+                set over 1
+            }
+            if {[dict get $slacks $sink] < $::skew_setup_room} {
+                set room 0
+            }
+        }
+        if {!$take || !$over} {
+            continue
+        }
+        if {!$room} {
+            incr held
+            continue
+        }
+        set other [string map [list _ASAP7_75t_L _ASAP7_75t_$flavour] $master]
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        puts [format "Skew: %s, %d pins below, %s to %s" [$inst getName] [llength $sinks] $master $other]
+        incr swapped
+    }
+    set arrivals [clock_pin_arrivals $clock]
+    puts [format "Skew: %d buffers swapped, %d held for setup; %s now %.1f to %.1f ps at SS" $swapped $held $clock \
+              [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+    return $swapped
+}
+
+# Speed up late registers, and slow down early ones where insertion allows
+# The late side swaps to SLVT each buffer above a register later than the bound (the earliest plus the skew
+# target, or the insertion target if that is earlier) whose registers all lie skew_room past the earliest, with
+# setup room on their data inputs, since their clock then comes earlier. A pass swaps every buffer on a path at
+# once, which took up to 20 ps off a register in run 16's trees, so skew_room keeps the earliest registers where
+# they are. The early side swaps to RVT each buffer whose registers all lie skew_target before the latest, with
+# setup room on their outputs, since they then launch later. The slew step's gate buffers put each gate that
+# they drive one buffer below the arrival that the tree stage chose for it: in run 14 the correlator's line
+# gates sat behind one (82.3 ps of skew at SS, limit 80). In run 16 clk_core's line 0 reached 366.9 ps
+# (insertion limit 350) three buffers below its gate, and the configuration unit's clk_div2 registers 376.9 ps
+# where the uplink's had 273.6 ps (103.3 ps of skew). Both flavours have the same footprint and pins as LVT,
+# so the swaps need no routing.
 set skew_target 70.0
 set skew_room 35.0
 set skew_setup_room 40.0
 set insertion_targets {clk_core 335.0 clk_div2 405.0 clk_div4 405.0}
-# A pass reads the arrivals that the passes before it left
 foreach skew_clock [dict keys $insertion_targets] {
     for {set pass 1} {$pass <= 3} {incr pass} {
         set arrivals [clock_pin_arrivals $skew_clock]
@@ -106,102 +157,17 @@ foreach skew_clock [dict keys $insertion_targets] {
             break
         }
         set slacks [sink_setup_slacks $arrivals input]
-        set swapped 0
-        set held 0
-        foreach inst [$block getInsts] {
-            set master [[$inst getMaster] getName]
-            if {![string match BUF*_ASAP7_75t_L $master] || [[$inst getFirstOutput] getNet] eq "NULL"
-                || [[[$inst getFirstOutput] getNet] getSigType] ne "CLOCK"} {
-                continue
-            }
-            set sinks [sinks_below $inst]
-            if {![llength $sinks]} {
-                continue
-            }
-            set late 0
-            set take 1
-            set room 1
-            foreach sink $sinks {
-                if {![dict exists $arrivals $sink] || [dict get $arrivals $sink] <= $earliest + $skew_room} {
-                    set take 0
-                    break
-                }
-                if {[dict get $arrivals $sink] > $bound} {
-                    set late 1
-                }
-                if {[dict get $slacks $sink] < $skew_setup_room} {
-                    set room 0
-                }
-            }
-            if {!$take || !$late} {
-                continue
-            }
-            if {!$room} {
-                incr held
-                continue
-            }
-            set faster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
-            $inst swapMaster [[ord::get_db] findMaster $faster]
-            puts [format "Skew: %s, %d pins below, %s to %s" [$inst getName] [llength $sinks] $master $faster]
-            incr swapped
-        }
-        set arrivals [clock_pin_arrivals $skew_clock]
-        puts [format "Skew: %d buffers swapped, %d held for setup; %s now %.1f to %.1f ps at SS" $swapped $held \
-                  $skew_clock [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
-        if {!$swapped} {
+        if {![swap_tree_buffers $skew_clock $arrivals $slacks [expr {$earliest + $skew_room}] inf $bound SL]} {
             break
         }
     }
-
-    # Swap to RVT the LVT tree buffers whose registers are all earlier than the latest less the skew target,
-    # where each has skew_setup_room on its outputs, since it then launches later. A clock whose latest
-    # register is at its insertion target keeps its early branches as they are.
     set arrivals [clock_pin_arrivals $skew_clock]
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set bound [expr {$latest - $skew_target}]
-    if {$earliest >= $bound || $latest > [dict get $insertion_targets $skew_clock]} {
-        continue
+    if {$earliest < $latest - $skew_target && $latest <= [dict get $insertion_targets $skew_clock]} {
+        set slacks [sink_setup_slacks $arrivals output]
+        swap_tree_buffers $skew_clock $arrivals $slacks -inf [expr {$latest - $skew_target}] -inf R
     }
-    set slacks [sink_setup_slacks $arrivals output]
-    set swapped 0
-    set held 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match BUF*_ASAP7_75t_L $master] || [[$inst getFirstOutput] getNet] eq "NULL"
-            || [[[$inst getFirstOutput] getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        set sinks [sinks_below $inst]
-        if {![llength $sinks]} {
-            continue
-        }
-        set take 1
-        set room 1
-        foreach sink $sinks {
-            if {![dict exists $arrivals $sink] || [dict get $arrivals $sink] >= $bound} {
-                set take 0
-                break
-            }
-            if {[dict get $slacks $sink] < $skew_setup_room} {
-                set room 0
-            }
-        }
-        if {!$take} {
-            continue
-        }
-        if {!$room} {
-            incr held
-            continue
-        }
-        set slower [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
-        $inst swapMaster [[ord::get_db] findMaster $slower]
-        puts [format "Skew: %s, %d pins below, %s to %s" [$inst getName] [llength $sinks] $master $slower]
-        incr swapped
-    }
-    set arrivals [clock_pin_arrivals $skew_clock]
-    puts [format "Skew: %d early buffers swapped, %d held for setup; %s now %.1f to %.1f ps at SS" $swapped $held \
-              $skew_clock [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 
 # List the slow wires at SS for the delay-buffer step, which judges the wires at FF
