@@ -326,14 +326,14 @@ clock lies about 60 ps behind clk_core at most. SLVT cells are at most 28% of al
 RTL freeze
 ----------
 
-The RTL is frozen at commit b89d94e ("Hold cfg_ready low until the configuration unit has left reset"): the
-files under ``rtl/`` and ``maloja_pkg`` as they stand there, with ``CORR_TAPS`` at 16. Runs 7 to 9 place and
-route this RTL and called for no change to it; their changes were to the flow. A later change to the RTL needs a
-reason from a report, a review or a failing test, and is then made as a patch with its own sign-off.
+The RTL was frozen at commit b89d94e ("Hold cfg_ready low until the configuration unit has left reset"), with
+``CORR_TAPS`` at 16. Runs 7 to 13 place and route that RTL, and their changes were to the flow. A later change to
+the RTL needs a reason from a report, a review or a failing test, and its layout is signed off again.
 
-The loop hold is such a change. Its RTL, model, testbench and documents are patches (``eco/patches``) that
-make applies to a copy of the release, and the netlist change is made as an ECO on the released database. The
-released files stay as they are and still rebuild the release.
+The loop hold, the mends at the ports and the slot count carried with each downlink beat are such changes. They
+are made in the files under ``rtl/`` with their model, testbench and documents, and each layout of the changed
+sources is a new run from synthesis. The patches in ``eco/patches`` are of release 1.3's sources and are not
+part of the build (see the README, Loop hold).
 
 The outline in the section Floorplan was fixed at this freeze, from the frozen RTL's scan netlist, which gives
 the same cell area in runs 7 to 9.

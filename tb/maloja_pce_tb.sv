@@ -92,6 +92,7 @@ module maloja_pce_tb;
   real     rf_half = 0.0;
   real     gnss_half = 0.0;
   real     rf_phase = 0.0;
+  real     rf_slip = 0.0;
   real     gnss_phase = 0.0;
   int      errors = 0;
   string   first_error;
@@ -869,6 +870,12 @@ module maloja_pce_tb;
   longint  defer_l [$];
   longint  defer_c [$];
 
+  // beats noted for a case that checks their tuser flags
+  bit      beat_log_on = 0;
+  int      beat_log_stream [$];
+  bit      beat_log_tuser [$];
+  realtime beat_log_time [$];
+
   function automatic void dl_reset_model();
     for (int s = 0; s < 4; s++) begin
       dl_phase[s] = '0;
@@ -926,7 +933,7 @@ module maloja_pce_tb;
     return {y[1], y[0]};
   endfunction
 
-  function automatic void trk_close(int stream);
+  function automatic void trk_close(int stream, bit known);
     if (trk_index[stream] < 0)
       return;
     if (trk_need_l[stream])
@@ -939,11 +946,12 @@ module maloja_pce_tb;
     if (dl_defer_pairs) begin
       defer_stream.push_back(stream);
       defer_strobe.push_back(dl_tuser_strobe[stream]);
-      defer_known.push_back(1'b0);
+      defer_known.push_back(known);
       defer_e.push_back(trk_best_e[stream]);
       defer_l.push_back(trk_best_l[stream]);
       for (int k = 0; k < 4; k++)
         defer_c.push_back(trk_best_c[stream][k]);
+      trk_pair_settled();
     end else begin
       trk_result_e[stream] = trk_best_e[stream];
       trk_result_l[stream] = trk_best_l[stream];
@@ -953,18 +961,33 @@ module maloja_pce_tb;
     end
   endfunction
 
-  // Settle the waiting closes of a stream at its next beat. A second tuser beat after the same observed
-  // strobe shows that the earlier one was read before that strobe.
-  function automatic void trk_resolve(int stream, bit tuser, int strobe);
-    int s;
+  // Settle the waiting closes of a stream at its later beats. A second tuser beat after the same observed
+  // strobe shows that the earlier one was read before that strobe, and so was every beat ahead of it,
+  // because beats leave in the order of their reads. A beat without tuser settles the close only once it
+  // comes too late to have been read before the strobe, because the next word of a stream can also be
+  // read just ahead of it. The tuser beat that settles an earlier one was itself read after the strobe.
+  function automatic bit trk_resolve(int stream, bit tuser, int strobe, realtime first_valid);
+    bit after;
+    after = 0;
     foreach (defer_stream[n])
       if (defer_stream[n] == stream && !defer_known[n]) begin
-        defer_known[n] = 1;
-        if (tuser && defer_strobe[n] == strobe)
-          defer_strobe[n]--;
+        if (tuser && defer_strobe[n] == strobe) begin
+          for (int m = 0; m <= n; m++)
+            if (!defer_known[m] && defer_strobe[m] == strobe) begin
+              defer_known[m] = 1;
+              defer_strobe[m]--;
+            end
+          after = 1;
+        end else if (tuser || first_valid - strobe_time[defer_strobe[n]] > real'(DL_LATENCY + 4) * core_period)
+          defer_known[n] = 1;
       end
+    trk_pair_settled();
+    return after;
+  endfunction
 
-    // pair the settled closes in order
+  // pair the settled closes in order
+  function automatic void trk_pair_settled();
+    int s;
     while (defer_known.size() > 0 && defer_known[0]) begin
       s = defer_stream[0];
       trk_result_e[s] = defer_e[0];
@@ -1091,7 +1114,13 @@ module maloja_pce_tb;
     logic [47:0] freq_after;
     realtime     since;
     int          dropped;
+    bit          settled;
     dl_beats++;
+    if (beat_log_on) begin
+      beat_log_stream.push_back(stream);
+      beat_log_tuser.push_back(tuser);
+      beat_log_time.push_back(first_valid);
+    end
     if (trace_dl)
       say($sformatf("bb_dl stream %0d tuser %0d data %h, %0d RF samples queued", stream, tuser, data,
                     dl_raw[stream].size()));
@@ -1105,7 +1134,7 @@ module maloja_pce_tb;
 
     // expect bb_dl_tuser on the first beat after a strobe
     strobe = strobe_time.size() - 1;
-    trk_resolve(stream, tuser, strobe);
+    settled = trk_resolve(stream, tuser, strobe, first_valid);
     if (strobe >= 0) begin
       if (dl_tuser_strobe[stream] == strobe) begin
         if (tuser && !(dl_defer_pairs && dl_tuser_since[stream] < real'(DL_LATENCY + 4) * core_period))
@@ -1133,7 +1162,7 @@ module maloja_pce_tb;
         dl_word_known[stream] = strobe_manual[strobe - 1] || strobe_computed[strobe - 1];
         load = 1;
       end
-      trk_close(stream);
+      trk_close(stream, settled);
       trk_open(stream);
     end
 
@@ -2777,6 +2806,7 @@ module maloja_pce_tb;
     run_tracker_cut();
     run_tracker_straddle();
     run_tracker_lone_word();
+    run_tracker_split_word();
     rf_dl_on = 0;
     wait_cycles(500);
     check_status("after the tracker run");
@@ -2958,6 +2988,115 @@ module maloja_pce_tb;
                        c ? "B" : "A", value[c], idle + 1, expected));
       else
         say($sformatf("TRACK_%s %h after the lone RF word before strobe %0d", c ? "B" : "A", value[c], idle + 1));
+    end
+    dl_defer_pairs = 0;
+  endtask
+
+  // Stop the RF side early in a slot, idle it through the next strobe and send two words per stream just
+  // before the strobe after. The first words close the windows of the slot in all four streams. The strobe
+  // falls between the second reads of streams 2 and 3, so stream 3 reads a new tuser beat before the close
+  // of its first word reaches the tracker, and its partner does not. Each carrier must still pair the
+  // windows that the first words closed. Read TRACK before the RF side restarts, because that closes the
+  // windows again.
+  task automatic run_tracker_split_word();
+    int          slot;
+    int          lead;
+    int          count [2];
+    bit          flags [8];
+    string       seen;
+    logic [31:0] value [2];
+    logic [31:0] previous [2];
+    logic [31:0] expected;
+    dl_defer_pairs = 1;
+
+    // stop the RF side 400 cycles after a strobe whose first beats were read
+    rf_dl_on = 1;
+    slot = strobe_time.size() - 1;
+    if ($realtime - strobe_time[slot] > 300.0 * core_period) begin
+      wait_strobe(slot + 1);
+      slot++;
+    end
+    #(strobe_time[slot] + 400.0 * core_period - $realtime);
+    @(negedge clk_rf);
+    rf_dl_on = 0;
+    say($sformatf("RF downlink stops 400 cycles after strobe %0d", slot));
+    for (int s = 0; s < 4; s++)
+      if (dl_tuser_strobe[s] != slot)
+        fail($sformatf("stream %0d read no tuser beat after strobe %0d before the RF downlink stopped", s, slot));
+
+    // complete a half word, so that the next samples pair among themselves
+    wait_cycles(60);
+    if (dl_raw[0].size() % 2 != 0) begin
+      @(negedge clk_rf);
+      rf_dl_on = 1;
+      @(negedge clk_rf);
+      rf_dl_on = 0;
+      say("one more RF downlink sample completes the last word");
+    end
+    // note TRACK as the windows of the slot before left it
+    wait_strobe(slot + 1);
+    for (int c = 0; c < 2; c++) begin
+      count[c] = track_count[c];
+      reg_read(REG_TRACK + c, previous[c]);
+      say($sformatf("TRACK_%s %h before the two RF words", c ? "B" : "A", previous[c]));
+    end
+
+    // Delay clk_rf by 1.75 clk_core cycles while the RF side is idle. Without the slip every strobe falls
+    // after the read of stream 1 or 3, never between the two streams of a carrier.
+    rf_slip = 1.75 * core_period;
+    say($sformatf("clk_rf slips %0.3f ns against clk_core", rf_slip));
+
+    // send four samples a lead before the strobe after
+    lead = 42;
+    #(strobe_time[slot + 1] + real'(strobe_period[slot + 1] - lead) * core_period - $realtime);
+    beat_log_stream.delete();
+    beat_log_tuser.delete();
+    beat_log_time.delete();
+    beat_log_on = 1;
+    @(negedge clk_rf);
+    rf_dl_on = 1;
+    repeat (4) @(negedge clk_rf);
+    rf_dl_on = 0;
+    say($sformatf("two RF downlink words per stream %0d cycles before strobe %0d", lead, slot + 2));
+
+    // read TRACK while the RF side stays idle
+    wait_strobe(slot + 2);
+    wait_cycles(400);
+    beat_log_on = 0;
+    for (int c = 0; c < 2; c++)
+      reg_read(REG_TRACK + c, value[c]);
+
+    // check that the strobe fell between the second reads of streams 2 and 3
+    flags = '{1, 1, 1, 1, 0, 0, 0, 1};
+    seen = "";
+    foreach (beat_log_stream[n])
+      seen = {seen, $sformatf(" %0d:%0d@%0d", beat_log_stream[n], beat_log_tuser[n],
+                              to_cycles(beat_log_time[n] - strobe_time[slot + 2]))};
+    say($sformatf("bb_dl beats (stream:tuser@cycles after strobe %0d):%s", slot + 2, seen));
+    if (beat_log_stream.size() != 8)
+      fail($sformatf("%0d bb_dl beats came from the two RF words, expected 8", beat_log_stream.size()));
+    else
+      foreach (flags[n])
+        if (beat_log_stream[n] != n % 4 || beat_log_tuser[n] != flags[n])
+          fail($sformatf("bb_dl beat %0d is stream %0d with tuser %0d, expected stream %0d with tuser %0d", n,
+                         beat_log_stream[n], beat_log_tuser[n], n % 4, flags[n]));
+
+    // compare with the pair of the windows of the slot that the first words closed
+    for (int c = 0; c < 2; c++) begin
+      if (track_count[c] != count[c] + 1) begin
+        fail($sformatf("TRACK_%s: the bench made %0d pairs from the two RF words, expected 1", c ? "B" : "A",
+                       track_count[c] - count[c]));
+        continue;
+      end
+      expected = {16'(resid_f_log[c][count[c]]), 16'(resid_t_log[c][count[c]])};
+      if (expected === previous[c])
+        fail($sformatf("TRACK_%s: the windows of slot %0d give %h as before, so the case shows nothing",
+                       c ? "B" : "A", slot, expected));
+      if (value[c] !== expected)
+        fail($sformatf("TRACK_%s reads %h after the split second words, the windows of slot %0d give %h",
+                       c ? "B" : "A", value[c], slot, expected));
+      else
+        say($sformatf("TRACK_%s %h, the windows of slot %0d", c ? "B" : "A", value[c], slot));
     end
     dl_defer_pairs = 0;
   endtask
@@ -3749,10 +3888,18 @@ module maloja_pce_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // Stretch one low phase of clk_rf by rf_slip when a case sets it. The clock ratio is exact, so without a
+  // slip the RF edges keep one phase against the slot strobes.
   initial begin
     wait (clocks_ready);
     #(rf_phase);
-    forever #(rf_half) clk_rf = ~clk_rf;
+    forever begin
+      #(rf_half) clk_rf = ~clk_rf;
+      if (!clk_rf && rf_slip > 0.0) begin
+        #(rf_slip);
+        rf_slip = 0.0;
+      end
+    end
   end
 
   initial begin
