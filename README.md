@@ -8,7 +8,7 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
-![Final database of run 16, without the hold ECO: macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk](doc/layout_run16.png)
+![Final database of run 16 (the sources before b15319f), without the hold ECO: macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk](doc/layout_run16.png)
 
 The planned size is about 110,000 cells at synthesis, against the requirements' estimate of about 50,000. With
 the correlator at its minimum of 16 taps, synthesis gave 108,422 cells (run 2). The first synthesis (run 1)
@@ -16,19 +16,21 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off**. No layout of the current sources has passed a whole sign-off run. Run 16
-routed them clean, but its hold stage stopped on a pin without access point (DRT-1231) and its second attempt
-could not end within the working session. The figures below are of the first ECO stage's database, taken
-through fill and GDS by hand without the hold ECO, on which the sign-off's netlist and layout checks and the
-project's checks ran (`runs/run16_closing.rst`).
+The design is **not signed off**. No layout of the current sources has passed a whole sign-off run. Run 17
+(`runs/run17_closing.rst`) laid out the current sources from a fresh clone and routed them clean (0 violations,
+setup +17.6 ps at SS on the extracted routes), but its hold stage stopped twice on a pin without access point
+(DRT-1231) in the router's first pass, and its third attempt had not ended when the working session did, so
+run 17 has no final database. The figures in the table below are of run 16's first ECO stage's database, taken
+through fill and GDS by hand without the hold ECO, on the sources before the last tracker change
+(`runs/run16_closing.rst`).
 
-The sources carry the loop-hold change (commit f3bc4df) and five mends at the ports (commit 4d7f519): each
-carrier keeps one waiting uplink word, so a slot start takes the newest strobe's word; a manual strobe advances
-`T_NEXT`; the WORD readback changes only when a computation completes; a carrier pairs the tracker windows of
-one slot; and a manual strobe takes the MANUAL words held at it. Run 16 (`runs/run16_closing.rst`) lays them
-out from a fresh clone with `build/` on an empty cache folder, from synthesis (flow commit 4a11323) through the
-ECO stages and its checks (a79faaa). Runs 14 and 15 did not reach their ends before the
-machine was replaced (`runs/run14_closing.rst`, `runs/run15_rtl_mend.rst`).
+The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and one in
+the downlink tracker (commit b15319f): each carrier keeps one waiting uplink word, so a slot start takes the
+newest strobe's word; a manual strobe advances `T_NEXT`; the WORD readback changes only when a computation
+completes; a carrier pairs the tracker windows of one slot; a manual strobe takes the MANUAL words held at it;
+and the slot count travels with each downlink beat, so that a carrier pairs the windows that beats read after
+the same strobe close. Runs 14 and 15 did not reach their ends before the machine was replaced
+(`runs/run14_closing.rst`, `runs/run15_rtl_mend.rst`).
 
 Release 1.3 is the final database of run 13 and still the latest release. It was made from the sources before
 the loop-hold change and the mends (commit f7ca63b), so it is not the design that these sources describe. The
@@ -201,24 +203,25 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 
 ## What is open
 
-- The current sources have no signed-off layout. Run 16's hold stage must be run again (it stopped on DRT-1231
-  in its first attempt), and then the whole sign-off with its gate-level runs and the `--release` run.
-- Clock-tree slew: 4 pins over 60 ps at SS on run 16's database (worst 80.3 ps, the input of the twin buffer
-  below the FIFO unit's clk_div2 gate, and 67.5 ps at the clk_rf root buffer); release 1.3 had 3 (60.8 ps).
-- clk_div2 skew: 103.3 ps at SS on run 16's database against 80 ps (273.6 to 376.9 ps), and clk_core's latest
-  register at 366.9 ps against the 350 ps insertion limit. Their cause was not looked into in this run.
-- clk_core skew: the tree stage still puts gates behind a buffer below the tap that it chose for them (82.3 ps
-  at SS on run 14's routed database). The hold stage's skew trim took clk_core from 288.2 to 366.9 ps at SS to 288.2
-  to 364.6 ps in run 16 (15 buffers swapped); the tree stage itself is not changed.
-- Slew of the extracted wires is repaired at FF only, in the hold stage (3 buffers in run 16). A net that is
-  slow at SS alone is not buffered. The first ECO stage no longer runs `repair_design`, which judged slew on wire
-  load models there, so in run 16 it found nothing to repair at SS and routed nothing.
-- The mutant check passes its bars (27 of 30 and 19 of 20, `make bench` at 4a11323). Survivors 7, 10 and 25 cannot be seen at the ports, by reasoning from the RTL
-  that no proof backs. Survivor 93 is killed by the tracker run's lone-word case on a copy mutated by hand,
-  and the mutant check has not run since that case came in (`signoff/pending`).
-- A window of the downlink tracker takes its stream's slot count when it reaches the residual logic, so a
-  window whose closing beat was read shortly before a strobe can take the next slot's count. Found by
-  reasoning and not shown by a test (`signoff/pending`, dl_window_pairing).
+- The current sources have no signed-off layout. Run 17's hold stage stopped on DRT-1231 at the start of the
+  router's first pass in two attempts, on scan-enable pins that no change touched, and its third attempt had
+  not ended; routing one more pin's net each attempt does not converge. The hold stage's routing has to change
+  (for example, every net routed again from its guides) before the next run, then the whole sign-off with its
+  gate-level runs and the `--release` run.
+- Clock trees: run 17's skew trim took clk_core from 250.4 to 332.5 ps at SS (82.1 ps of skew on the trees as
+  built) to 250.4 to 313.7 ps; clk_div2 (281.0 to 343.9 ps) and clk_div4 needed no trim. `make check-clock-tree`
+  and `make check-clock-slew` have not run on run 17. On run 16's first ECO database the same trim gave a
+  passing `make check-clock-tree` at both corners (clk_div2 skew 70.3 ps at SS). The tree stage still puts the
+  correlator's line gates and the configuration unit's clk_div2 gate three or four buffers deep, and the trim
+  makes up for it. The 67.5 ps at the clk_rf root buffer's input (run 16) was not looked into.
+- Slew of the extracted wires is repaired in the hold stage, on the wires found slow at SS or at FF (13 nets
+  in run 17, not yet routed). The sign-off's `electrical` check has not judged a database with those buffers.
+- The mutant check passes its bars (27 of 30 and 19 of 20, `make bench` at 4a11323), and has not run since
+  b15319f, which removed the code of survivor 93. Survivors 7, 10 and 25 cannot be seen at the ports, by
+  reasoning from the RTL that no proof backs (`signoff/pending`).
+- The tracker run's split-word case (a strobe between the second reads of a carrier's two streams after an idle
+  slot) fails on the RTL before b15319f and passes on it (the bench 17 of 17, `signoff run --only
+  lock,design,bench` at b15319f); it has not run on a netlist.
 - CI took 61.0 minutes on a shared machine at four threads, above its 20-minute aim, because of synthesis and
   the mutants (see Building).
 - The integration notes still give figures of runs 9 and 13, that is of the older sources.
