@@ -340,8 +340,9 @@ strobe, and its residuals are
 
 They are shown in ``TRACK_A`` or ``TRACK_B`` and handed to the propagator at the next slot strobe. A window
 whose partner stream closed its window after another strobe is dropped and never summed with a window of
-another slot. The window that is open when a ``SYNC`` register is written gives free results. The next
-window uses the new taps.
+another slot, and a window still waiting for its partner at the second strobe after the one that its closing
+beat followed is dropped then, however long the reads have stopped. The window that is open when a ``SYNC``
+register is written gives free results. The next window uses the new taps.
 
 Orbit propagator
 ----------------

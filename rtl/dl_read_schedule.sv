@@ -16,6 +16,7 @@ module dl_read_schedule
   output logic [1:0]  dl_rd_stream,
   output logic        read_first,
   output logic [1:0]  read_epoch,
+  output logic [1:0]  slot_epoch,
   output logic        read_load,
   output logic [31:0] read_frequency,
   output logic [31:0] read_rate
@@ -75,8 +76,8 @@ module dl_read_schedule
 
   // Count slot strobes. Each read takes the count of the strobe it follows, and the count travels
   // with the beat, so that a carrier pairs the windows that first beats read after the same strobe
-  // close. The count outlives rf_rst_n, which can drop a read first beat.
-  logic [1:0] slot_epoch;
+  // close. The count outlives rf_rst_n, which can drop a read first beat. It goes out as well, so
+  // that a window waits for its partner only until the count has moved two strobes past its own.
   logic [1:0] epoch_now;
 
   assign epoch_now = slot_epoch + {1'b0, new_slot};

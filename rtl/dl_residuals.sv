@@ -7,6 +7,7 @@ module dl_residuals #(
   input  logic                    rst,
   input  logic [3:0]              close,
   input  logic [1:0]              close_epoch,
+  input  logic [1:0]              slot_epoch,
   input  logic [15:0]             early [4],
   input  logic [15:0]             late [4],
   input  logic signed [WIDTH-1:0] peak_c1_i [4],
@@ -156,6 +157,10 @@ module dl_residuals #(
   // reads them only after both of its streams have written them.
   // A window pairs only with its partner's window of the same slot count. A close of another count
   // drops the partner's waiting window, so a stream that lost a first beat cannot pair across slots.
+  // A partner's close carries a waiting window's count only if its beat was read before the next
+  // strobe, and it arrives here a few tens of cycles after that read, while strobes are at least
+  // 4,608 cycles apart. So a window still waiting when the strobe count has moved two past its own
+  // is dropped, before the two-bit count can come round to it again.
   logic signed [16:0]           stream_timing [4];
   logic signed [TERM_WIDTH-1:0] stream_frequency [4];
   logic [1:0]                   stream_epoch [4];
@@ -170,11 +175,18 @@ module dl_residuals #(
   assign closing_stream = product_stream[STAGES-1];
   assign partner_stream = closing_stream ^ 2'd1;
 
+  logic [3:0] stream_stale;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      stream_stale[s] = 2'(slot_epoch - stream_epoch[s]) == 2'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_local) begin
       stream_closed <= 4'b0000;
     end else begin
-      stream_closed <= stream_closed & ~stream_done;
+      stream_closed <= stream_closed & ~stream_done & ~stream_stale;
       if (stage_valid[STAGES-1]) begin
         stream_closed[closing_stream] <= 1'b1;
         if (stream_epoch[partner_stream] != product_epoch[STAGES-1])

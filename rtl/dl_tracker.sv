@@ -54,6 +54,7 @@ module dl_tracker
   logic        buffer_pop;
   logic        read_first;
   logic [1:0]  read_epoch;
+  logic [1:0]  slot_epoch;
   logic        read_load;
   logic [31:0] read_frequency;
   logic [31:0] read_rate;
@@ -72,6 +73,7 @@ module dl_tracker
     .dl_rd_stream   (dl_rd_stream),
     .read_first     (read_first),
     .read_epoch     (read_epoch),
+    .slot_epoch     (slot_epoch),
     .read_load      (read_load),
     .read_frequency (read_frequency),
     .read_rate      (read_rate)
@@ -209,6 +211,7 @@ module dl_tracker
     .rst         (rst_core),
     .close       (close),
     .close_epoch (corr_epoch),
+    .slot_epoch  (slot_epoch),
     .early       (early),
     .late        (late),
     .peak_c1_i   (peak_c1_i),
