@@ -1,7 +1,10 @@
 # Maloja-PCE clock skew trim and hold ECO by delay buffers, on the first ECO's routed database
 
-# The whole hold margin of the flow (ps)
-ECO_HOLD_MARGIN := 5.0
+# Hold margin of the last hold repair (ps). It covers the neighbours that the ECO's routing moves (in run 11
+# two pins fell from +1.7 ps to -0.4 ps at FF), and sign-off's extraction read the same hold as the flow's in
+# run 13 (+2.15 ps at FF), so every delay buffer and every net that it routes again is kept to what sign-off
+# needs.
+ECO_HOLD_MARGIN := 3.0
 
 ECO_HOLD_KEY := $(call flow_key,$(ECO_KEY),flow/eco_hold.mk flow/eco_skew.tcl flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 

@@ -17,7 +17,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_con
 estimate_parasitics -global_routing
 report_tns
 report_wns
-repair_design
+# Repair slew and capacitance with room for the routed wires: in run 16 the extracted routes put 108 pins at
+# SS over the 320 ps slew limit (worst 365.5 ps) and 93 at FF (374.2 ps), on nets that this estimate passed
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_grt_congestion_design.rpt

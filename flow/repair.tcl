@@ -28,9 +28,22 @@ switch $wires {
         # 8 ps: run 14 left 9 endpoints under 0 and 153 under the hold ECO's 5 ps after routing, which the
         # hold ECO mends. 13 ps (run 15) put in 3,427 buffers in place of 726 and took 39 minutes, since each
         # buffer is routed again incrementally (the stage: 71 minutes, run 14's 27), and a run from synthesis
-        # to sign-off then no longer fits one working session; the hold ECO's router pass costs about the same
-        # for 10 buffers or 200.
-        set margin 8.0
+        # to sign-off then no longer fits one working session.
+        set margin $grt_hold_margin
+        # Widen hold at the SRAM clock pins only: a pin's uncertainty takes the place of its clock's
+        set sram_pins {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ni $sram_masters} {
+                continue
+            }
+            foreach pin $sram_clock_pins {
+                if {[$inst findITerm $pin] ne "NULL"} {
+                    lappend sram_pins [$inst getName]/$pin
+                }
+            }
+        }
+        set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $grt_sram_hold_margin}] [get_pins $sram_pins]
+        puts "Hold at [llength $sram_pins] SRAM clock pins with [expr {$sdc_hold_uncertainty + $grt_sram_hold_margin}] ps of uncertainty"
     }
     default {
         error "REPAIR_WIRES is '$wires', not placement or global_routing"

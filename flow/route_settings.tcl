@@ -50,6 +50,13 @@ set sram_clock_pins {clk wclk rclk}
 # Hold margin at FF beyond the SDC's 8 ps uncertainty: 15 ps took 11,185 hold buffers after the tree,
 # most of them on scan connections; 5 ps covers the change from placed to extracted wires
 set hold_margin 5.0
+# Hold on the global routes: the flow's margin, and more at the SRAM inputs, whose wires run to the macros'
+# left edges on M4. In run 16, sign-off read -4.5 ps at FF at u_fifos.u_ul_ram2's wen_in after 8 ps there.
+set grt_hold_margin 8.0
+set sdc_hold_uncertainty 8.0
+set grt_sram_hold_margin 10.0
+# Share of the slew and capacitance limits that repair on the global routes leaves for the routed wires (%)
+set grt_slew_margin 20
 
 # Global routing: share of each layer's tracks held back from the router
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
