@@ -93,8 +93,29 @@ proc access_pin_nets {block} {
     return $names
 }
 
+# Signal nets on cell pins that the last pin access left without an access point
+proc pinless_nets {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![llength [$iterm getPrefAccessPoints]]} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
 # Take the wires off the named nets and off the nets of the access pins, and route them again.
-# Returns 1 if detailed routing ran to its end, 0 if it stopped.
+# The router's pin access on a routed database leaves some pins that carry wires without an access point, and
+# stops on them (DRT-1231) wherever it tears up their nets: SE, SI and D pins of flip-flops that no change
+# touched, in runs 10, 13, 16 and 17, and one more on each attempt that added the last one's. Such a pin passes
+# once its net has no wires. So pin access runs here first, and every net on a pin that it leaves without an
+# access point is routed again too. Returns 1 if detailed routing ran to its end, 0 if it stopped.
 proc route_again {block names drc_report} {
     set names [lsort -unique [concat $names [access_pin_nets $block]]]
     foreach name $names {
@@ -103,6 +124,17 @@ proc route_again {block names drc_report} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    pin_access
+    set pinless 0
+    foreach name [pinless_nets $block] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend names $name
+            incr pinless
+        }
+    }
+    puts "ECO: $pinless nets with wires on pins without access point"
     puts "ECO: [llength $names] nets to route again"
     global_route -end_incremental
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::detail_route_iterations -verbose 1} message]} {

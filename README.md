@@ -24,12 +24,13 @@ run 17 has no final database. The figures in the table below are of run 16's fir
 through fill and GDS by hand without the hold ECO, on the sources before the last tracker change
 (`runs/run16_closing.rst`).
 
-The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and one in
-the downlink tracker (commit b15319f): each carrier keeps one waiting uplink word, so a slot start takes the
+The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
+the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
 newest strobe's word; a manual strobe advances `T_NEXT`; the WORD readback changes only when a computation
 completes; a carrier pairs the tracker windows of one slot; a manual strobe takes the MANUAL words held at it;
 and the slot count travels with each downlink beat, so that a carrier pairs the windows that beats read after
-the same strobe close. Runs 14 and 15 did not reach their ends before the machine was replaced
+the same strobe close, while a window still waiting for its partner at the second strobe after its own is
+dropped (commit 146f784). Runs 14 and 15 did not reach their ends before the machine was replaced
 (`runs/run14_closing.rst`, `runs/run15_rtl_mend.rst`).
 
 Release 1.3 is the final database of run 13 and still the latest release. It was made from the sources before
