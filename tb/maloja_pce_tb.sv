@@ -860,6 +860,12 @@ module maloja_pce_tb;
   longint resid_t_log [2][$];
   longint resid_f_log [2][$];
 
+  // every window offered for pairing, with its own terms
+  int     window_stream [$];
+  int     window_strobe [$];
+  longint window_t_log [$];
+  longint window_f_log [$];
+
   // Closes wait here while the bench cannot yet tell the strobe after which their beats were read.
   bit      dl_defer_pairs = 0;
   realtime dl_tuser_since [4];
@@ -875,6 +881,10 @@ module maloja_pce_tb;
   int      beat_log_stream [$];
   bit      beat_log_tuser [$];
   realtime beat_log_time [$];
+
+  // A tuser beat that the port held back over later strobes cannot take its strobe from the port. The
+  // case that holds it sets the strobe of its read here, and the next tuser beat taken uses it once.
+  int      dl_held_strobe = -1;
 
   function automatic void dl_reset_model();
     for (int s = 0; s < 4; s++) begin
@@ -900,6 +910,11 @@ module maloja_pce_tb;
       resid_t_log[c].delete();
       resid_f_log[c].delete();
     end
+    window_stream.delete();
+    window_strobe.delete();
+    window_t_log.delete();
+    window_f_log.delete();
+    dl_held_strobe = -1;
     dl_other_frequency.delete();
     dl_expect_stream = -1;
   endfunction
@@ -1015,6 +1030,11 @@ module maloja_pce_tb;
     // after another strobe is dropped.
     carrier = stream >> 1;
     other = stream ^ 1;
+    window_stream.push_back(stream);
+    window_strobe.push_back(strobe);
+    window_t_log.push_back(trk_result_l[stream] - trk_result_e[stream]);
+    window_f_log.push_back((trk_result_c[stream][3] * trk_result_c[stream][0]
+                            - trk_result_c[stream][2] * trk_result_c[stream][1]) >>> 11);
     if (trk_waiting_strobe[other] != strobe) begin
       trk_waiting_strobe[other] = -1;
       trk_waiting_strobe[stream] = strobe;
@@ -1114,6 +1134,7 @@ module maloja_pce_tb;
     logic [47:0] freq_after;
     realtime     since;
     int          dropped;
+    int          limit;
     bit          settled;
     dl_beats++;
     if (beat_log_on) begin
@@ -1134,6 +1155,10 @@ module maloja_pce_tb;
 
     // expect bb_dl_tuser on the first beat after a strobe
     strobe = strobe_time.size() - 1;
+    if (tuser && dl_held_strobe >= 0) begin
+      strobe = dl_held_strobe;
+      dl_held_strobe = -1;
+    end
     settled = trk_resolve(stream, tuser, strobe, first_valid);
     if (strobe >= 0) begin
       if (dl_tuser_strobe[stream] == strobe) begin
@@ -1195,13 +1220,16 @@ module maloja_pce_tb;
     // Search later samples. After a reset, words that were read but never sent may also have
     // advanced the derotator, so those are tried as well. A tuser beat still loads after them, because
     // the dropped words were read before the strobe. Without the reload a nonzero rate leaves a phase offset.
+    // Where drops are allowed the search covers every queued sample, because a port held over several
+    // slots drops more than 4,096 of them.
     if (!found) begin
       dl_saved_phase = dl_phase[stream];
       dl_saved_freq = dl_freq[stream];
+      limit = dl_drops_allowed ? dl_raw[stream].size() : 4096;
       for (int extra = 0; extra <= (dl_resync[stream] ? 16 : 0) && !found; extra += 2) begin
         if (extra > 0)
           dl_advance(stream, extra - 2, 2);
-        for (offset = extra; offset + 2 <= dl_raw[stream].size() && offset < 4096; offset++) begin
+        for (offset = extra; offset + 2 <= dl_raw[stream].size() && offset < limit; offset++) begin
           expected = dl_expect(stream, offset, load, phase_after, freq_after);
           if (expected == data) begin
             found = 1;
@@ -1352,6 +1380,11 @@ module maloja_pce_tb;
     case (dl_ready_mode)
       0: bb_dl_tready <= 1'b1;
       1: bb_dl_tready <= ($urandom % 32) != 0;
+      // one bb_clk cycle high, then low
+      3: begin
+        bb_dl_tready <= 1'b1;
+        dl_ready_mode = 2;
+      end
       default: bb_dl_tready <= 1'b0;
     endcase
 
@@ -2807,6 +2840,7 @@ module maloja_pce_tb;
     run_tracker_straddle();
     run_tracker_lone_word();
     run_tracker_split_word();
+    run_tracker_held_port();
     rf_dl_on = 0;
     wait_cycles(500);
     check_status("after the tracker run");
@@ -3099,6 +3133,171 @@ module maloja_pce_tb;
         say($sformatf("TRACK_%s %h, the windows of slot %0d", c ? "B" : "A", value[c], slot));
     end
     dl_defer_pairs = 0;
+  endtask
+
+  // Hold bb_dl_tready low from late in a slot until after the fifth strobe, and let the port take one beat
+  // just after the first strobe k. That take frees a single read, so one stream reads its tuser beat after
+  // strobe k while its partner reads its next one only after strobe k+4, which a two-bit strobe count cannot
+  // tell from k. The window that the lone beat closed must be dropped, and each carrier must pair the
+  // windows that the reads after strobe k+4 closed.
+  task automatic run_tracker_held_port();
+    int          held;
+    int          lone;
+    int          partner;
+    int          first;
+    int          windows;
+    int          count [2];
+    int          found [3];
+    longint      skipped [4];
+    longint      wrong_t;
+    longint      wrong_f;
+    string       seen;
+    logic [31:0] value [2];
+    logic [31:0] expected;
+    logic [31:0] wrong;
+
+    // Restart the RF side only after a strobe. The split-word case leaves streams 0 to 2 noted as having
+    // read their tuser beat after the last strobe, which they have not, so their next one would count twice.
+    held = strobe_time.size() + 2;
+    wait_strobe(held - 2);
+    rf_dl_on = 1;
+    say($sformatf("RF downlink at the full rate from strobe %0d", held - 2));
+
+    // hold the port 2,000 cycles before strobe k
+    wait_strobe(held - 1);
+    #(strobe_time[held - 1] + real'(strobe_period[held - 1] - 2000) * core_period - $realtime);
+    for (int s = 0; s < 4; s++)
+      if (dl_tuser_strobe[s] != held - 1)
+        fail($sformatf("stream %0d read no tuser beat after strobe %0d before the port was held", s, held - 1));
+    dl_strict_tuser = 0;
+    dl_ready_mode = 2;
+    say($sformatf("bb_dl_tready low 2000 cycles before strobe %0d", held));
+    wait_cycles(8);
+    beat_log_stream.delete();
+    beat_log_tuser.delete();
+    beat_log_time.delete();
+    beat_log_on = 1;
+
+    // take one beat 100 cycles after strobe k
+    wait_strobe(held);
+    #(strobe_time[held] + 100.0 * core_period - $realtime);
+    dl_ready_mode = 3;
+    wait_cycles(8);
+    if (beat_log_stream.size() != 1)
+      fail($sformatf("the port took %0d beats with bb_dl_tready high for one cycle, expected 1",
+                     beat_log_stream.size()));
+    say($sformatf("bb_dl_tready high for one bb_clk cycle 100 cycles after strobe %0d", held));
+
+    // The single take lets exactly one FIFO word be read, at once and so after strobe k. It leaves the
+    // port behind the beats read before strobe k, as the first tuser beat taken after the hold.
+    dl_held_strobe = held;
+
+    // keep the port held through strobes k+1 to k+4
+    wait_strobe(held + 4);
+    #(strobe_time[held + 4] + 200.0 * core_period - $realtime);
+    if (beat_log_stream.size() != 1)
+      fail($sformatf("the port took %0d beats while bb_dl_tready was held low", beat_log_stream.size() - 1));
+    for (int c = 0; c < 2; c++)
+      count[c] = track_count[c];
+    for (int s = 0; s < 4; s++)
+      skipped[s] = dl_skipped[s];
+    windows = window_stream.size();
+    dl_drops_allowed = 1;
+    dl_ready_mode = 0;
+    say($sformatf("bb_dl_tready high again 200 cycles after strobe %0d", held + 4));
+
+    // read TRACK 1,200 cycles after strobe k+4
+    #(strobe_time[held + 4] + 1200.0 * core_period - $realtime);
+    for (int c = 0; c < 2; c++)
+      reg_read(REG_TRACK + c, value[c]);
+
+    // find the stream that was read after strobe k
+    first = -1;
+    seen = "";
+    foreach (beat_log_stream[n]) begin
+      if (first < 0 && beat_log_tuser[n])
+        first = n;
+      if (first < 0 || n <= first + 4)
+        seen = {seen, $sformatf(" %0d:%0d@%0d", beat_log_stream[n], beat_log_tuser[n],
+                                to_cycles(beat_log_time[n] - strobe_time[held + 4]))};
+    end
+    say($sformatf("bb_dl beats (stream:tuser@cycles after strobe %0d):%s", held + 4, seen));
+    if (first < 1 || beat_log_stream.size() < first + 5) begin
+      fail($sformatf("no lone tuser beat followed by a read rotation came after the port was held (first at %0d)",
+                     first));
+      beat_log_on = 0;
+      return;
+    end
+    lone = beat_log_stream[first];
+    partner = lone ^ 1;
+
+    // check the reads after strobe k+4, one tuser beat of each stream in rotation
+    for (int n = first + 1; n <= first + 4; n++)
+      if (beat_log_stream[n] != (lone + n - first) % 4 || !beat_log_tuser[n])
+        fail($sformatf("bb_dl beat %0d is stream %0d with tuser %0d, expected stream %0d with tuser 1", n,
+                       beat_log_stream[n], beat_log_tuser[n], (lone + n - first) % 4));
+    say($sformatf("stream %0d read its tuser beat after strobe %0d, stream %0d only after strobe %0d", lone, held,
+                  partner, held + 4));
+
+    // find the windows of the lone carrier
+    found = '{-1, -1, -1};
+    for (int n = windows; n < window_stream.size(); n++) begin
+      if (window_stream[n] == lone && window_strobe[n] == held)
+        found[0] = n;
+      else if (window_stream[n] == partner && window_strobe[n] == held + 4 && found[1] < 0)
+        found[1] = n;
+      else if (window_stream[n] == lone && window_strobe[n] == held + 4 && found[2] < 0)
+        found[2] = n;
+    end
+    if (found[0] < 0 || found[1] < 0 || found[2] < 0) begin
+      fail($sformatf("the bench closed no windows of streams %0d and %0d after strobes %0d and %0d", lone, partner,
+                     held, held + 4));
+      beat_log_on = 0;
+      return;
+    end
+    foreach (found[n])
+      say($sformatf("stream %0d window closed after strobe %0d: L - E %0d, frequency term %0d",
+                    window_stream[found[n]], window_strobe[found[n]], window_t_log[found[n]],
+                    window_f_log[found[n]]));
+    wrong_t = sat16(window_t_log[found[0]] + window_t_log[found[1]]);
+    wrong_f = sat16(window_f_log[found[0]] + window_f_log[found[1]]);
+    wrong = {16'(wrong_f), 16'(wrong_t)};
+
+    // compare with the pairs closed after strobe k+4
+    for (int c = 0; c < 2; c++) begin
+      if (track_count[c] != count[c] + 1) begin
+        fail($sformatf("TRACK_%s: the bench made %0d pairs after the port was held, expected 1", c ? "B" : "A",
+                       track_count[c] - count[c]));
+        continue;
+      end
+      expected = {16'(resid_f_log[c][count[c]]), 16'(resid_t_log[c][count[c]])};
+      if (c == lone >> 1 && expected === wrong)
+        fail($sformatf("TRACK_%s: the windows closed after strobe %0d give %h, as the lone window would, so the case shows nothing",
+                       c ? "B" : "A", held + 4, expected));
+      if (value[c] !== expected)
+        fail($sformatf("TRACK_%s reads %h after the port was held over strobes %0d to %0d, the windows closed after strobe %0d give %h%s",
+                       c ? "B" : "A", value[c], held, held + 4, held + 4, expected,
+                       c == lone >> 1 ? $sformatf(" (with the lone window of stream %0d, %h)", lone, wrong) : ""));
+      else
+        say($sformatf("TRACK_%s %h, the windows closed after strobe %0d", c ? "B" : "A", value[c], held + 4));
+    end
+    beat_log_on = 0;
+
+    // let the words that the FIFOs kept drain past the dropped ones
+    wait_cycles(1500);
+    dl_drops_allowed = 0;
+    say($sformatf("downlink streams dropped %0d, %0d, %0d and %0d samples with the port held",
+                  dl_skipped[0] - skipped[0], dl_skipped[1] - skipped[1], dl_skipped[2] - skipped[2],
+                  dl_skipped[3] - skipped[3]));
+    if (dl_skipped[0] == skipped[0])
+      fail("no downlink word was dropped with the port held over four strobes");
+    for (int s = 1; s < 4; s++)
+      if (dl_skipped[s] - skipped[s] != dl_skipped[0] - skipped[0])
+        fail("the downlink streams dropped different words with the port held");
+    status_expected[ST_DL_OVERFLOW] = 1'b1;
+    check_status("after the held downlink port");
+    clear_status();
+    dl_strict_tuser = 1;
   endtask
 
   // resets: each alone, all together, swept over the clock phases
