@@ -16,12 +16,12 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off**. No layout of the current sources has passed a whole sign-off run. Run 17
-(`runs/run17_closing.rst`) laid out the current sources from a fresh clone and routed them clean (0 violations,
-setup +17.6 ps at SS on the extracted routes), but its hold stage stopped twice on a pin without access point
-(DRT-1231) in the router's first pass, and its third attempt had not ended when the working session did, so
-run 17 has no final database. The figures in the table below are of run 16's first ECO stage's database, taken
-through fill and GDS by hand without the hold ECO, on the sources before the last tracker change
+The design is **not signed off**. No layout of the current sources has passed a whole sign-off run yet. Run 18
+(`runs/run18_closing.rst`) lays out the current sources (commit 146f784) from a fresh clone. It routed them
+clean (0 violations, 617,532 um), with setup +26.3 ps at SS and hold -1.72 ps at FF on the extracted routes
+and the flow's constraints, whose port hold is 20 ps harder than sign-off's. Its hold stage put in 30 buffers,
+and its router then routed every net again from the global routes. The figures in the table below are still
+those of run 16's first ECO database, on the sources before the last two tracker changes
 (`runs/run16_closing.rst`).
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
@@ -204,25 +204,24 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 
 ## What is open
 
-- The current sources have no signed-off layout. Run 17's hold stage stopped on DRT-1231 at the start of the
-  router's first pass in two attempts, on scan-enable pins that no change touched, and its third attempt had
-  not ended; routing one more pin's net each attempt does not converge. The hold stage's routing has to change
-  (for example, every net routed again from its guides) before the next run, then the whole sign-off with its
-  gate-level runs and the `--release` run.
-- Clock trees: run 17's skew trim took clk_core from 250.4 to 332.5 ps at SS (82.1 ps of skew on the trees as
-  built) to 250.4 to 313.7 ps; clk_div2 (281.0 to 343.9 ps) and clk_div4 needed no trim. `make check-clock-tree`
-  and `make check-clock-slew` have not run on run 17. On run 16's first ECO database the same trim gave a
-  passing `make check-clock-tree` at both corners (clk_div2 skew 70.3 ps at SS). The tree stage still puts the
+- The current sources have no signed-off layout. Run 18 is the layout of them, and the whole sign-off with its
+  gate-level runs and the `--release` run follows its hold stage (`runs/run18_closing.rst`).
+- The hold stage's router stopped on DRT-1231 in runs 10, 13, 16 and 17. In run 18, pin access ran before it
+  and found no cell pin without an access point, and the router then routed every net again (30,771
+  violations after its first pass, as in detailed routing), which costs about as long as detailed routing.
+  Run 16's hold-stage router, without that call, met 354 violations after its first pass, so the call is the
+  likely cause; how it leads the router to route every net again was not looked into.
+- Clock trees: run 18's skew trim took clk_core from 254.9 to 335.8 ps at SS on the trees as built to 254.9 to
+  316.8 ps, and clk_div2 from 254.0 to 366.5 ps to 270.4 to 342.1 ps. The tree stage still puts the
   correlator's line gates and the configuration unit's clk_div2 gate three or four buffers deep, and the trim
   makes up for it. The 67.5 ps at the clk_rf root buffer's input (run 16) was not looked into.
-- Slew of the extracted wires is repaired in the hold stage, on the wires found slow at SS or at FF (13 nets
-  in run 17, not yet routed). The sign-off's `electrical` check has not judged a database with those buffers.
-- The mutant check passes its bars (27 of 30 and 19 of 20, `make bench` at 4a11323), and has not run since
-  b15319f, which removed the code of survivor 93. Survivors 7, 10 and 25 cannot be seen at the ports, by
-  reasoning from the RTL that no proof backs (`signoff/pending`).
-- The tracker run's split-word case (a strobe between the second reads of a carrier's two streams after an idle
-  slot) fails on the RTL before b15319f and passes on it (the bench 17 of 17, `signoff run --only
-  lock,design,bench` at b15319f); it has not run on a netlist.
+- The mutant check passes its bars (28 of 30 and 19 of 20, `make bench` on the sources and bench of 4f364ac).
+  Survivors 7 and 10 cannot be seen at the ports, by reasoning from the RTL that no proof backs, and survivor
+  110 by a proof on a scratch miter that is not in the repository (`signoff/pending`).
+- The tracker run's held-port case (a carrier's two streams reading their `tuser` beats four strobes apart) fails
+  on the RTL before 146f784 and passes on it. The bench's record of the strobe after which each stream read
+  its `tuser` beat is wrong for streams 0 to 2 after the split-word case, so the held-port case waits a strobe
+  before it restarts the RF side. Both cases run with `CORR_TAPS` at 16 only, since the package fixes it.
 - CI took 61.0 minutes on a shared machine at four threads, above its 20-minute aim, because of synthesis and
   the mutants (see Building).
 - The integration notes still give figures of runs 9 and 13, that is of the older sources.
