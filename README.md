@@ -158,7 +158,10 @@ routing 2 hours 4 minutes, 29 of them beside a second router of the same stage (
 minutes, floorplan to placement 16, the trees, the `scan_en` tree and repair 21, global route with repair on
 its routes 41 (11 of them for hold repair at 8 ps), detailed routing 1 hour 45 minutes at ten threads (43.2 GB),
 and the first ECO stage 8.5 minutes, since it had nothing to route. The hold stage's first attempt stopped
-after 58 minutes (`runs/run16_closing.rst`).
+after 58 minutes (`runs/run16_closing.rst`). In run 18 synthesis took 38 minutes, floorplan to placement 13,
+the trees, the `scan_en` tree and repair 18, global route with repair on its routes 40, detailed routing 1 hour
+50 minutes at ten threads (42.5 GB) and the first ECO stage 8; the hold stage's router routed every net again
+(`runs/run18_closing.rst`).
 
 ## Release
 
