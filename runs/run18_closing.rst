@@ -40,7 +40,10 @@ global route and repair      40 min     0 overflow; 27 buffers on 15 nets for sl
 detailed route               110 min    0 violations, 617,532 um, 42.5 GB at its peak
 first ECO stage              8 min      setup +26.3 ps at SS, nothing to repair, nothing routed; hold
                                         -1.72 ps at FF on the flow's constraints (ports 20 ps harder)
-hold stage                   running    30 buffers; the router routes every net again (below)
+hold stage                   127 min    30 buffers; the router routed every net again: 0 violations,
+                                        617,586 um, 1 hour 57 minutes and 44.6 GB for its session; hold
+                                        -8.20 ps at FF on the flow's constraints (output ports), setup
+                                        +9.30 ps at SS
 ===========================  =========  =====================================================================
 
 Hold stage
@@ -71,3 +74,9 @@ so it was routing every net again from the global routes rather than the 60 nets
 without the pin access call, met 354 violations after its first pass, so the call is the likely cause. Routing
 every net again costs about as long as detailed routing, and is what the sign-off command's notes give for
 taking every wire off and keeping the guides. How the call leads the router to it was not looked into.
+
+Its passes left 30,771, 3,083, 1,705, 36, 3, 3 and 0 violations, and its violation report is empty. With every
+net routed again, the flow's reading at FF fell from -1.72 ps to -8.20 ps, and at SS from +26.3 ps to +9.30
+ps. The worst hold paths at FF are output ports (``bb_dl_tdata[11]``, ``cfg_rsp_data[17]``), which the flow's
+constraints hold 20 ps harder than sign-off's, so sign-off reads them about 20 ps better. The sign-off run
+judges the endpoints inside the block.
