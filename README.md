@@ -8,7 +8,7 @@ frequency residuals with a correlator. An orbit propagator computes the advance 
 per slot from a stored ephemeris and the GNSS fix. The block is `maloja_pce`, flat, in ASAP7, with ten SRAM
 macros and its core clock at 1105.92 MHz.
 
-![Final database of run 16 (the sources before b15319f), without the hold ECO: macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk](doc/layout_run16.png)
+![Final database of run 18 (the current sources): macros, cell density, the PLL keep-out, pins by edge and the clk_core trunk; drawn by `make picture`](doc/layout_run18.png)
 
 The planned size is about 110,000 cells at synthesis, against the requirements' estimate of about 50,000. With
 the correlator at its minimum of 16 taps, synthesis gave 108,422 cells (run 2). The first synthesis (run 1)
