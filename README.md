@@ -16,13 +16,10 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off**. No layout of the current sources has passed a whole sign-off run yet. Run 18
-(`runs/run18_closing.rst`) lays out the current sources (commit 146f784) from a fresh clone. It routed them
-clean (0 violations, 617,532 um), with setup +26.3 ps at SS and hold -1.72 ps at FF on the extracted routes
-and the flow's constraints, whose port hold is 20 ps harder than sign-off's. Its hold stage put in 30 buffers,
-and its router then routed every net again from the global routes. The figures in the table below are still
-those of run 16's first ECO database, on the sources before the last two tracker changes
-(`runs/run16_closing.rst`).
+The design is **not signed off** yet. Run 18 (`runs/run18_closing.rst`) laid out the current sources (commit
+146f784) from a fresh clone, routed them clean and carried them through the hold stage, and `make signoff` at
+commit 411e6eb was still running when this was written: the checks in the table below had passed, the
+gate-level runs and the remaining checks had not ended. The project's clock-slew check fails on 5 pins.
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -46,33 +43,28 @@ hold ECO stage before the machine was replaced, so it has no verdict: on its rou
 was over 60 ps at SS or FF (worst 58.9 ps), and setup at SS was -8.54 ps on the global routes before detailed
 routing (run 12: -51.9 ps).
 
-## Run 16 results
+## Run 18 results
 
-Figures of run 16's final database (the first ECO stage's, without the hold ECO, at flow commit a79faaa),
-from `signoff run --only` of its netlist and layout checks (`build/signoff/layout`, `build/signoff/gatesim`)
-and the project's checks (`make -k checks`), run in the clone at a79faaa. The whole sign-off was not run.
+Figures of run 18's final database, from `make signoff THREADS=13 CHECKS_THREADS=2 SIGNOFF_FLAGS=--record` in
+the run's clone at 411e6eb (`build/signoff/maloja_pce`, `build/checks`), and from the flow's reports where the
+row says so. The sign-off had not ended when this was written.
 
-| Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Run 16 | Check |
+| Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Run 18 | Check |
 |---|---|---|---|
-| setup, every clock | 0 ps at sign-off | met in both modes at every corner; +19.5 ps at SS on the flow's constraints | sign-off `slack`; flow |
-| hold | 0 ps | -4.55 ps at FF, 3 of 54,809 endpoints (no hold ECO in this database; the hold stage put in 81 delay buffers before it stopped) | sign-off `slack` (fails) |
-| data slew | 320 ps | 108 pins over at SS (365.5 ps), 93 at FF (374.2 ps), without the hold stage's slow-wire buffers | sign-off `electrical` (fails) |
-| skew within each domain | 80 ps | SS: clk_core 78.6, clk_div2 103.3 (miss), clk_div4 24.6, clk_rf 21.5 ps; FF: all under 64 ps | `make check-clock-tree` |
-| skew between exchanging registers | 80 ps | 73.1 ps at SS (clk_div2 to clk_core, downlink FIFO read clock to the derotator) | `make check-clock-tree` |
-| insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core up to 366.9 ps (miss), clk_div2 376.9, clk_div4 351.2; FF: 234.4, 237.0, 225.7 ps | `make check-clock-tree` |
-| clock-tree slew, every tree pin | 60 ps | 4 pins over at SS (worst 80.3 ps, below the FIFO unit's clk_div2 gate) | `make check-clock-slew` |
-| SLVT share of cells | at most 28% | 0.72% | `make check-vt-share` |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist (1,398 checks) | `make check-xprop` |
-| the netlists | sign-off | `size`, `structure`, `equiv`, `crossings` pass | sign-off |
+| setup and hold, every clock, both modes, every corner | 0 ps at sign-off | `slack` passes (42 of 42 items); the flow's own reading with sign-off's constraints: hold +1.61 ps at FF, 0 endpoints under 0 | sign-off `slack` |
+| data slew and capacitance | 320 ps | `electrical` passes (13 of 13) | sign-off |
+| skew within each domain | 80 ps | SS: clk_core 62.4, clk_div2 62.7, clk_div4 34.8, clk_rf 30.8 ps | `make check-clock-tree` passes |
+| skew between exchanging registers | 80 ps | 55.9 ps at SS (clk_div2 to clk_core, the downlink FIFO read to the derotator) | `make check-clock-tree` |
+| insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core up to 317.5 ps, clk_div2 333.1, clk_div4 324.7 | `make check-clock-tree` |
+| clock-tree slew, every tree pin | 60 ps | 5 of 20,452 pins over at SS and FF, worst 76.8 ps, at the twin buffers below the uplink's clk_div2 tree | `make check-clock-slew` (fails) |
+| SLVT share of cells | at most 28% | 0.83% | `make check-vt-share` |
+| no control output unknown after reset | four-state simulation | 1,398 checks pass on the RTL and the final netlist | `make check-xprop` |
+| divider phase | fixed | 3 core edges on the RTL and the final netlist | `make check-divider-phase` |
+| the netlists, placement, LVS, DRC | sign-off | `size`, `structure`, `design`, `equiv`, `crossings`, `placement`, `lvs`, `drc` pass | sign-off |
 | grid, power, parasitics, corners | sign-off | pass | sign-off |
-| placement, LVS | sign-off | `placement` and `lvs` pass | sign-off |
-| detailed routing | 0 violations | 0, 619,429 um | router |
-| cells | about 110,000 at synthesis | 123,056 at synthesis, 18,388 of them registers (sign-off `size` passes) | sign-off |
-| the bench on the netlists | sign-off `gatesim` | 48 of 96 runs had passed and none failed when the session ended (config, divider, fifo, resets, slot and workload on both netlists); orbit, tracker and the loop runs not yet run on the final netlist | sign-off |
-
-The rtl, routing, drc, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and record checks had not
-run when the session ended, nor had the bench, coverage and mutants on this database (they ran at RTL level:
-17 of 17 at 5c6b189, mutants at 4a11323).
+| the bench on the RTL, coverage | sign-off | 17 of 17 (twelve runs), coverage passes | sign-off |
+| detailed routing | 0 violations | 0, 617,586 um after the hold stage | router |
+| utilization | | 57.5% of the core less the keep-out | `make check-vt-share` |
 
 ## Targets and results of release 1.3
 
