@@ -80,3 +80,28 @@ net routed again, the flow's reading at FF fell from -1.72 ps to -8.20 ps, and a
 ps. The worst hold paths at FF are output ports (``bb_dl_tdata[11]``, ``cfg_rsp_data[17]``), which the flow's
 constraints hold 20 ps harder than sign-off's, so sign-off reads them about 20 ps better. The sign-off run
 judges the endpoints inside the block.
+
+Sign-off
+--------
+
+Before the sign-off, a session of its own read the hold stage's database and extraction at FF with sign-off's
+functional constraints: hold +1.61 ps (``u_orbit.u_engine.rd[22]``'s scan input), no endpoint under 0.
+``make signoff THREADS=13 CHECKS_THREADS=2 SIGNOFF_FLAGS=--record`` then ran in the run's clone at 411e6eb
+(final database and GDS 1.5 minutes before it). What had ended when this was written:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, equiv, bench (17 of 17), coverage, lvs, crossings, grid,
+         electrical (13 of 13), parasitics, corners, slack (42 of 42), power, drc (3 of 3)
+   N/A   rebuilt, frozen, antenna
+
+The project's checks: ``check-clock-tree``, ``check-vt-share``, ``check-xprop`` (RTL and final netlist) and
+``check-divider-phase`` (both) pass; ``check-clock-slew`` fails on 5 of 20,452 tree pins at 76.8 ps (limit
+60), at the twin buffers below the uplink's clk_div2 tree. The layout picture is ``doc/layout_run18.png``.
+
+What was not run
+----------------
+
+The gate-level runs, rtl, routing, ir, clocks and the other checks of the sign-off run had not ended when this
+was written, so there is no verdict yet; the ``--release`` run, the hand-off views' reading by a chip top and
+the CORR_TAPS 48 cases were not run.
