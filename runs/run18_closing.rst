@@ -92,7 +92,8 @@ functional constraints: hold +1.61 ps (``u_orbit.u_engine.rd[22]``'s scan input)
 .. code-block:: text
 
    PASS  lock, size, structure, design, placement, equiv, bench (17 of 17), coverage, lvs, crossings, grid,
-         electrical (13 of 13), parasitics, corners, slack (42 of 42), power, drc (3 of 3)
+         electrical (13 of 13), parasitics, corners, slack (42 of 42), power, drc (3 of 3), gatesim (24 of 24),
+         mutants, rtl, macros, constrained, clocks, exceptions, sdc, ir
    N/A   rebuilt, frozen, antenna
 
 The project's checks: ``check-clock-tree``, ``check-vt-share``, ``check-xprop`` (RTL and final netlist) and
@@ -102,6 +103,7 @@ The project's checks: ``check-clock-tree``, ``check-vt-share``, ``check-xprop`` 
 What was not run
 ----------------
 
-The gate-level runs, rtl, routing, ir, clocks and the other checks of the sign-off run had not ended when this
-was written, so there is no verdict yet; the ``--release`` run, the hand-off views' reading by a chip top and
+The gate-level runs (24 of 24, with the held-port and split-word cases of the tracker run on both netlists)
+passed. The routing check and the last checks of the sign-off run had not ended when this was written, so
+there is no verdict yet; the ``--release`` run, the hand-off views' reading by a chip top and
 the CORR_TAPS 48 cases were not run.

@@ -18,8 +18,8 @@ per unit and the outline that follows from them are in the specification's secti
 
 The design is **not signed off** yet. Run 18 (`runs/run18_closing.rst`) laid out the current sources (commit
 146f784) from a fresh clone, routed them clean and carried them through the hold stage, and `make signoff` at
-commit 411e6eb was still running when this was written: the checks in the table below had passed, the
-gate-level runs and the remaining checks had not ended. The project's clock-slew check fails on 5 pins.
+commit 411e6eb was still running when this was written: the checks in the table below had passed, among them the
+gate-level runs (24 of 24), and the last checks and the verdict had not ended. The project's clock-slew check fails on 5 pins.
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -62,7 +62,9 @@ row says so. The sign-off had not ended when this was written.
 | divider phase | fixed | 3 core edges on the RTL and the final netlist | `make check-divider-phase` |
 | the netlists, placement, LVS, DRC | sign-off | `size`, `structure`, `design`, `equiv`, `crossings`, `placement`, `lvs`, `drc` pass | sign-off |
 | grid, power, parasitics, corners | sign-off | pass | sign-off |
-| the bench on the RTL, coverage | sign-off | 17 of 17 (twelve runs), coverage passes | sign-off |
+| the bench on the RTL, coverage, mutants | sign-off | 17 of 17 (twelve runs); coverage and mutants pass | sign-off |
+| the bench on the netlists | sign-off `gatesim` | 24 of 24 pass, the tracker's held-port and split-word cases among them | sign-off |
+| the netlist against the RTL, SDC, clocks, IR drop | sign-off | `rtl`, `sdc`, `constrained`, `exceptions`, `clocks`, `ir`, `macros` pass | sign-off |
 | detailed routing | 0 violations | 0, 617,586 um after the hold stage | router |
 | utilization | | 57.5% of the core less the keep-out | `make check-vt-share` |
 
