@@ -104,6 +104,7 @@ What was not run
 ----------------
 
 The gate-level runs (24 of 24, with the held-port and split-word cases of the tracker run on both netlists)
-passed. The routing check and the last checks of the sign-off run had not ended when this was written, so
-there is no verdict yet; the ``--release`` run, the hand-off views' reading by a chip top and
+passed. The routing (5 of 5) and goals (4 of 4) checks passed last, and the run ended in
+``SIGNOFF PASS maloja_pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after
+6,532 s. The make call failed on the clock-slew check. Not run: the ``--release`` run, the hand-off views' reading by a chip top and
 the CORR_TAPS 48 cases were not run.

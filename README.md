@@ -16,10 +16,10 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The design is **not signed off** yet. Run 18 (`runs/run18_closing.rst`) laid out the current sources (commit
-146f784) from a fresh clone, routed them clean and carried them through the hold stage, and `make signoff` at
-commit 411e6eb was still running when this was written: the checks in the table below had passed, among them the
-gate-level runs (24 of 24), and the last checks and the verdict had not ended. The project's clock-slew check fails on 5 pins.
+The sign-off command passed on run 18's final database (`runs/run18_closing.rst`), the current sources (commit
+146f784) laid out from a fresh clone: `make signoff` at commit 411e6eb ended in `SIGNOFF PASS maloja_pce: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The make call itself fails, since the
+project's clock-slew check fails on 5 tree pins (76.8 ps against 60), so the design is not yet released.
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -47,7 +47,7 @@ routing (run 12: -51.9 ps).
 
 Figures of run 18's final database, from `make signoff THREADS=13 CHECKS_THREADS=2 SIGNOFF_FLAGS=--record` in
 the run's clone at 411e6eb (`build/signoff/maloja_pce`, `build/checks`), and from the flow's reports where the
-row says so. The sign-off had not ended when this was written.
+row says so. The sign-off ended in SIGNOFF PASS (28 passed), routing and goals included.
 
 | Target (SS, 0.63 V, 100 C, 5% OCV) | Limit | Run 18 | Check |
 |---|---|---|---|
