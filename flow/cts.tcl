@@ -8,35 +8,6 @@ source $build/6_sram_clocks.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-# Below a clock root, every buffer belongs to the tree: the builder's, and those that repair put on the root wire
-proc is_tree_buffer {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
-}
-# Every net of a tree, from its root through the tree's buffers
-proc tree_nets {net} {
-    set nets {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $nets
-}
 # The clock pins that a tree ends on (registers, gates, SRAMs)
 proc tree_sinks {net} {
     set sinks {}
@@ -270,15 +241,12 @@ foreach entry $sram_clocks {
 
 # Clock-path slew: gates far from their net's driver, heavy tree nets, the bb_clk output buffer
 source [file dirname [info script]]/cts_slew.tcl
-set slew_roots {}
-foreach port {clk_core clk_rf clk_gnss} {
-    lappend slew_roots [[$block findBTerm $port] getNet]
-}
+set slew_roots [clock_root_nets $block]
 estimate_parasitics -placement
 puts "Clock slew: [buffer_far_gates $slew_roots $cts_gate_slew $cts_gate_span $cts_root_buffer] gate buffers"
 # Split again on the legalized tree while a pass changes it: a twin's own net can still be over the bound,
 # and legalization moves the buffers that the steps place (one gate net read 71 ps after a single pass)
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
     global_connect
     detailed_placement
     estimate_parasitics -placement

@@ -143,7 +143,12 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
                 continue
             }
         }
+        # A net of two or three buffers is not split; over the bound, its driver takes the next drive up. A
+        # twin adds itself to such a net: a buffer's two loads and a twin placed at the far half's centre.
         if {[llength $loads] < $fewest} {
+            if {$worst > $bound && [upsize_tree_driver [$driver getInst] $net $worst]} {
+                incr added
+            }
             continue
         }
         if {$worst <= $bound && [llength $loads] < $most} {
@@ -166,6 +171,16 @@ proc split_heavy_nets {roots bound min_loads many_loads group_master_name} {
         } else {
             set moved $second
             set centre [lindex $centres 1]
+        }
+        # The twin stands at most cts_twin_reach um from its original, on the way to the far half's centre:
+        # the net above takes the twin's input wire, unbuffered. Placed at the centres themselves, the twins
+        # below the uplink's clk_div2 tree lay up to 105 um from the net's driver, and that net read 98 ps at
+        # SS on the placement's estimate (run 19's first tree stage).
+        set way [distance $centre $here]
+        if {$way > $::cts_twin_reach} {
+            set share [expr {$::cts_twin_reach / $way}]
+            set centre [list [expr {round([lindex $here 0] + $share * ([lindex $centre 0] - [lindex $here 0]))}] \
+                            [expr {round([lindex $here 1] + $share * ([lindex $centre 1] - [lindex $here 1]))}]]
         }
         set inst [$driver getInst]
         # The root net of a tree, whose buffer a port drives, takes no twin: on run 11's placement the clk_rf
@@ -241,4 +256,105 @@ proc upsize_port_buffers {ports bound sizes} {
         incr changed
     }
     return $changed
+}
+
+# Drive sizes of tree drivers, smallest first, each in its own flavour
+set tree_buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
+set tree_gate_sizes {1 2 3 4 5}
+
+# The next drive up of a tree buffer or clock gate in its own flavour, or "" if it has the largest
+proc next_tree_drive {master} {
+    if {[regexp {^BUFx([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+        set sizes $::tree_buffer_sizes
+        set prefix BUFx
+    } elseif {[regexp {^ICGx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+        set sizes $::tree_gate_sizes
+        set prefix ICGx
+    } else {
+        return ""
+    }
+    set drive [string trimright $size f]
+    foreach next $sizes {
+        if {[string trimright $next f] > $drive} {
+            return $prefix${next}_$flavour
+        }
+    }
+    return ""
+}
+
+# A tree net's driver takes the next drive up; returns 1 if it did, 0 if it has the largest
+proc upsize_tree_driver {inst net worst} {
+    set master [[$inst getMaster] getName]
+    set bigger [next_tree_drive $master]
+    if {$bigger eq ""} {
+        puts [format "Clock slew: %s at %.1f ps, its driver %s has the largest drive" [$net getName] $worst \
+                  $master]
+        return 0
+    }
+    set cell [[ord::get_db] findMaster $bigger]
+    if {$cell eq "NULL"} {
+        error "clock slew: no cell $bigger in the libraries"
+    }
+    $inst swapMaster $cell
+    puts [format "Clock slew: %s at %.1f ps; %s %s to %s" [$net getName] $worst [$inst getName] $master $bigger]
+    return 1
+}
+
+# Worst input slew of a net on the current parasitics (ps)
+proc net_worst_input_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [iterm_slew $iterm])}]
+        }
+    }
+    return $worst
+}
+
+# Every tree net whose worst input is over the bound on the current parasitics: its driver, a buffer or a
+# clock gate, takes the next drive up. Returns the names of the cells resized.
+proc upsize_slow_tree_drivers {roots bound} {
+    set resized {}
+    foreach net [all_tree_nets $roots] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set worst [net_worst_input_slew $net]
+        if {$worst > $bound && [upsize_tree_driver [$driver getInst] $net $worst]} {
+            lappend resized [[$driver getInst] getName]
+        }
+    }
+    return $resized
+}
+
+# The clock ports' nets, where every tree starts
+proc clock_root_nets {block} {
+    set roots {}
+    foreach port {clk_core clk_rf clk_gnss} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "clock port $port has no net"
+        }
+        lappend roots [$bterm getNet]
+    }
+    return $roots
+}
+
+# Worst input slew over every tree net that a cell drives, and the net that has it; a clock port's own net
+# has the slew of the driving cell that the constraints give the port
+proc worst_tree_slew {roots} {
+    set worst 0.0
+    set where none
+    foreach net [all_tree_nets $roots] {
+        if {[$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set slew [net_worst_input_slew $net]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [$net getName]
+        }
+    }
+    return [list $worst $where]
 }

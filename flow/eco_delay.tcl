@@ -1,6 +1,7 @@
 # Maloja-PCE hold ECO by delay buffers
 
 source [file dirname [info script]]/eco_settings.tcl
+source [file dirname [info script]]/cts_slew.tcl
 set build $::env(FLOW_BUILD)
 
 # Read the ECO's database and its extraction at FF
@@ -60,6 +61,31 @@ foreach name [hold_endpoints [expr {$margin + 20e-12}]] {
 remove_fillers
 global_route -start_incremental
 
+# Clock-tree slew on the extracted wires at FF, where the tree's buffer inputs can read slower than at SS
+# (run 18's final database: 77.9 ps at FF and 76.8 at SS on the same pin): the driver of each tree net with
+# an input over the bound takes the next drive up, round by round, since a larger buffer loads the net above
+# it more. The timer reads each new driver on the net's extracted wires. The bound leaves room for the
+# routing that follows (60 ps limit).
+set tree_slew_bound 56.0
+set slew_roots [clock_root_nets $block]
+set resized {}
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [worst_tree_slew $slew_roots] worst where
+    puts [format "Clock slew ECO round %d: worst tree input %.1f ps at FF on %s" $round $worst $where]
+    set changed [upsize_slow_tree_drivers $slew_roots $tree_slew_bound]
+    if {![llength $changed]} {
+        break
+    }
+    lappend resized {*}$changed
+}
+set resized [lsort -unique $resized]
+lassign [worst_tree_slew $slew_roots] worst where
+puts [format "Clock slew ECO: %d drivers resized; worst tree input %.1f ps at FF on %s" [llength $resized] \
+          $worst $where]
+if {$worst > $tree_slew_bound} {
+    puts "Clock slew ECO: the tree is still over $tree_slew_bound ps"
+}
+
 # Buffer the far loads of slow extracted wires first, so that hold is judged with those buffers in
 set slow_buffers [buffer_slow_wires $block $eco_slew_limit $eco_slew_fraction $eco_slew_span]
 puts "Hold ECO: $slow_buffers buffers on slow wires"
@@ -97,7 +123,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set late [hold_endpoints $margin]
 puts "Hold ECO: [llength $added] delay buffers, [llength $late] endpoints still under the margin"
-if {![llength $added] && !$slow_buffers} {
+if {![llength $added] && !$slow_buffers && ![llength $resized]} {
     file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit
 }
@@ -123,8 +149,13 @@ foreach buffer $buffers {
 }
 legalize_changed $block $places_before
 
-# Route again the new buffers' nets; if detailed routing stops, keep the database as it came in
-if {![route_again $block [cell_nets $buffers] $build/9_eco_delay_drc.rpt]} {
+# Route again the nets of the new buffers and of the resized tree drivers; if detailed routing stops, keep the
+# database as it came in
+set changed_cells $buffers
+foreach name $resized {
+    lappend changed_cells [$block findInst $name]
+}
+if {![route_again $block [cell_nets $changed_cells] $build/9_eco_delay_drc.rpt]} {
     puts "Hold ECO: ABANDONED, detailed routing stopped; 9_eco_delay.odb is the unchanged 9_eco.odb"
     file copy -force $build/9_eco.odb $build/9_eco_delay.odb
     exit

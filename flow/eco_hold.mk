@@ -6,7 +6,7 @@
 # needs.
 ECO_HOLD_MARGIN := 3.0
 
-ECO_HOLD_KEY := $(call flow_key,$(ECO_KEY),flow/eco_hold.mk flow/eco_skew.tcl flow/eco_delay.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+ECO_HOLD_KEY := $(call flow_key,$(ECO_KEY),flow/eco_hold.mk flow/eco_skew.tcl flow/eco_delay.tcl flow/cts_slew.tcl flow/eco.tcl flow/eco_settings.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 
 $(if $(wildcard $(FLOW_BUILD)/9_eco_hold.odb),,$(shell rm -f $(FLOW_STAMPS)/eco_hold.*))
 

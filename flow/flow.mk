@@ -24,7 +24,7 @@ CTS_GATES_KEY := $(call flow_key,$(PLACE_KEY),flow/cts_gates.tcl flow/settings.t
 CTS_KEY := $(call flow_key,$(CTS_GATES_KEY),flow/cts.tcl flow/cts_slew.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 FANOUT_KEY := $(call flow_key,$(CTS_KEY),flow/fanout.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 CTS_REPAIR_KEY := $(call flow_key,$(FANOUT_KEY),flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
-GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
+GRT_KEY := $(call flow_key,$(CTS_REPAIR_KEY),flow/grt.tcl flow/cts_slew.tcl flow/repair.tcl flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 ROUTE_KEY := $(call flow_key,$(GRT_KEY),flow/route.tcl flow/settings.tcl flow/route_settings.tcl)
 ECO_KEY := $(call flow_key,$(ROUTE_KEY),flow/eco.tcl flow/eco_settings.tcl flow/flow.mk flow/settings.tcl flow/route_settings.tcl constraints/func.sdc)
 

@@ -40,8 +40,12 @@ set cts_gate_slew 53
 set cts_gate_span 60
 set cts_net_slew 53
 set cts_many_loads 18
+# Farthest that a twin stands from the buffer that it halves (um)
+set cts_twin_reach 20.0
 set cts_port_slew 50
 set cts_port_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Bound on the global routes' estimate at SS for the tree nets' inputs (flow/grt.tcl), against the 60 ps limit
+set grt_clock_slew 54
 set cts_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 # Widest spread of registers on one leaf of a gated tree before its leaves get another level, in groups of 12
 set cts_leaf_span 80
@@ -64,6 +68,36 @@ set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 # Detailed routing
 set detail_route_iterations 64
 
+# Centre of a pin's cell, in database units
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Below a clock root, every buffer belongs to the tree: the builder's, and those that repair put on the root wire
+proc is_tree_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+# Every net of a tree, from its root through the tree's buffers
+proc tree_nets {net} {
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
 proc tree_buffer_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
