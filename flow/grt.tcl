@@ -17,29 +17,21 @@ global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_con
 estimate_parasitics -global_routing
 report_tns
 report_wns
-# Clock-tree slew on the global routes: the driver of each tree net with an input over the bound takes the
-# next drive up, round by round, and the resized cells are legalized and their nets routed again. The bound
-# leaves room for the extracted wires and for FF, where the tree's buffer inputs can read slower than at SS
-# (run 18's final database: 77.9 ps at FF and 76.8 at SS on the same pin).
+# Clock-tree slew on the global routes, reported for judging the tree before detailed routing: the worst
+# input of a tree net and the nets over grt_clock_slew at SS. The hold stage resizes tree drivers, on the
+# extracted wires.
 source [file dirname [info script]]/cts_slew.tcl
 set slew_roots [clock_root_nets [ord::get_db_block]]
-global_route -start_incremental
-set resized 0
-for {set round 1} {$round <= 4} {incr round} {
-    lassign [worst_tree_slew $slew_roots] worst where
-    puts [format "Clock slew round %d: worst tree input %.1f ps at SS on %s" $round $worst $where]
-    set changed [llength [upsize_slow_tree_drivers $slew_roots $grt_clock_slew]]
-    if {!$changed} {
-        break
+set over 0
+foreach net [all_tree_nets $slew_roots] {
+    if {[$net getFirstOutput] ne "NULL" && [net_worst_input_slew $net] > $grt_clock_slew} {
+        puts [format "Clock slew: %s at %.1f ps at SS" [$net getName] [net_worst_input_slew $net]]
+        incr over
     }
-    incr resized $changed
-    estimate_parasitics -global_routing
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/7_grt_congestion_clock.rpt
-estimate_parasitics -global_routing
 lassign [worst_tree_slew $slew_roots] worst where
-puts [format "Clock slew: %d drivers resized; worst tree input %.1f ps at SS on %s" $resized $worst $where]
+puts [format "Clock slew: %d tree nets over %.1f ps; worst tree input %.1f ps at SS on %s" $over $grt_clock_slew \
+          $worst $where]
 # Repair slew and capacitance with room for the routed wires: in run 16 the extracted routes put 108 pins at
 # SS over the 320 ps slew limit (worst 365.5 ps) and 93 at FF (374.2 ps), on nets that this estimate passed
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
