@@ -18,8 +18,12 @@ per unit and the outline that follows from them are in the specification's secti
 
 The sign-off command passed on run 18's final database (`runs/run18_closing.rst`), the current sources (commit
 146f784) laid out from a fresh clone: `make signoff` at commit 411e6eb ended in `SIGNOFF PASS maloja_pce: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The make call itself fails, since the
-project's clock-slew check fails on 5 tree pins (76.8 ps against 60), so the design is not yet released.
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. That database breaks the
+constraints' 60 ps clock-path slew limit on 5 tree pins (76.8 ps at SS, 77.9 ps at FF), which the sign-off
+command does not judge and the project's clock-slew check fails on (see Known issues), so the design is not
+yet released. Run 19 (`runs/run19_closing.rst`) lays out the same sources with the clock-tree slew steps of
+commits fb14a6a and e491a85: on its routed database before the hold stage, `make check-clock-slew` passes at SS
+and FF in both modes (worst 58.6 ps at SS, 47.5 ps at FF).
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -56,7 +60,7 @@ row says so. The sign-off ended in SIGNOFF PASS (28 passed), routing and goals i
 | skew within each domain | 80 ps | SS: clk_core 62.4, clk_div2 62.7, clk_div4 34.8, clk_rf 30.8 ps | `make check-clock-tree` passes |
 | skew between exchanging registers | 80 ps | 55.9 ps at SS (clk_div2 to clk_core, the downlink FIFO read to the derotator) | `make check-clock-tree` |
 | insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core up to 317.5 ps, clk_div2 333.1, clk_div4 324.7 | `make check-clock-tree` |
-| clock-tree slew, every tree pin | 60 ps | 5 of 20,452 pins over at SS and FF, worst 76.8 ps, at the twin buffers below the uplink's clk_div2 tree | `make check-clock-slew` (fails) |
+| clock-tree slew, every tree pin | 60 ps | 5 of 20,452 pins over at SS and FF, worst 76.8 ps, at the twin buffers below the uplink's clk_div2 tree (see Known issues) | `make check-clock-slew` (fails) |
 | SLVT share of cells | at most 28% | 0.83% | `make check-vt-share` |
 | no control output unknown after reset | four-state simulation | 1,398 checks pass on the RTL and the final netlist | `make check-xprop` |
 | divider phase | fixed | 3 core edges on the RTL and the final netlist | `make check-divider-phase` |
@@ -155,7 +159,9 @@ and the first ECO stage 8.5 minutes, since it had nothing to route. The hold sta
 after 58 minutes (`runs/run16_closing.rst`). In run 18 synthesis took 38 minutes, floorplan to placement 13,
 the trees, the `scan_en` tree and repair 18, global route with repair on its routes 40, detailed routing 1 hour
 50 minutes at ten threads (42.5 GB) and the first ECO stage 8; the hold stage's router routed every net again
-(`runs/run18_closing.rst`).
+(`runs/run18_closing.rst`). In run 19 synthesis took 25 minutes, floorplan to placement 9, the trees, the
+`scan_en` tree and repair 12, global route with repair on its routes 27, detailed routing 53 minutes at ten
+threads (43.0 GB) and the first ECO stage 4.5 (`runs/run19_closing.rst`).
 
 ## Release
 
@@ -199,10 +205,29 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 - `doc/integration.rst`: outline, pins, clocks, resets, test, supplies and views for the chip top
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 
+## Known issues
+
+Items that break the kit's rules or the project's limits where the sign-off command does not show it, under
+their item names, on the layout of commit 4497f54 (run 18's final database, the latest final database):
+
+| Item | Run 18's final database | Limit |
+|---|---|---|
+| `maloja_pce:electrical:slew/func/SS` | 5 clock-tree pins over; worst `clkbuf_twin_19_clkbuf_4_13_0_u_uplink.clk_div2/A` 76.76 ps, `clkbuf_twin_17_clkbuf_4_15_0_u_uplink.clk_div2/A` 76.6 ps | 60 ps, the constraints' clock-path limit |
+| `maloja_pce:electrical:slew/func/TT` | 5 pins over; worst 75.31 ps and 75.14 ps at the same pins | 60 ps |
+| `maloja_pce:electrical:slew/func/FF` | 5 pins over; worst 77.88 ps and 77.69 ps at the same pins | 60 ps |
+| `maloja_pce:electrical:slew/shift/SS` | 5 pins over; worst 76.76 ps and 76.6 ps at the same pins | 60 ps |
+| two more `maloja_pce:electrical` items | not named in the report | |
+
+The project's `make check-clock-slew` (SS and FF, both modes) fails on the same 5 pins of that database.
+Run 19's routed database, before its hold stage, has none over at SS or FF in either mode; TT was not checked
+there, and run 19 has no final database yet.
+
 ## What is open
 
-- The current sources have no signed-off layout. Run 18 is the layout of them, and the whole sign-off with its
-  gate-level runs and the `--release` run follows its hold stage (`runs/run18_closing.rst`).
+- The current sources have no released layout. Run 18's final database passed the sign-off command but misses
+  the clock-tree slew limit (see Known issues); run 19 lays them out again with the clock-tree slew steps, and
+  its hold stage, final database, sign-off and `--release` run were still to come when this was written
+  (`runs/run19_closing.rst`).
 - The hold stage's router stopped on DRT-1231 in runs 10, 13, 16 and 17. In run 18, pin access ran before it
   and found no cell pin without an access point, and the router then routed every net again (30,771
   violations after its first pass, as in detailed routing), which costs about as long as detailed routing.
