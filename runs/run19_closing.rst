@@ -91,4 +91,34 @@ resized nothing. One slow wire got a buffer, and 29 delay buffers went in for ho
    ECO: 0 nets with wires on pins without access point
    ECO: 60 nets to route again
 
-Its router was running when this was written.
+Pin access then left no cell pin without an access point, and the router again routed every net, as in run
+18: its passes left 30,674, 3,169, 1,883, 45, 2, 2 and 0 violations, 617,799 um, 43 minutes for the router
+and 45.3 GB for the session (59 minutes for the stage). The flow's reading after it: setup +29.26 ps at SS,
+hold -6.20 ps at FF on the flow's constraints, whose output ports hold 20 ps harder than sign-off's. The
+fill stage found no signal net without wires, and fill, the final database and the GDS took 1 minute.
+
+===========================  =========  =====================================================================
+hold stage                   59 min     29 delay buffers and 1 slow-wire buffer; 0 tree drivers resized;
+                                        every net routed again: 0 violations, 617,799 um, 45.3 GB
+fill, final database, GDS    1 min
+===========================  =========  =====================================================================
+
+Final database: the project's checks
+------------------------------------
+
+From ``make signoff THREADS=13 CHECKS_THREADS=2`` (``build/checks``), on ``build/flow/final.odb`` and
+``9_eco_open.spef``, and ``make check-clock-slew`` at TT beside it (``SLEW_CORNERS=TT``,
+``SLEW_SPEF_TT`` set to the same SPEF):
+
+- ``check-clock-slew`` passes at SS, TT and FF in both modes: 20,460 tree pins, none over 60 ps. The highest
+  are 58.8 ps at SS (``wire16712/A``, the buffer that the clk_core port drives), then 57.2 ps
+  (``clkbuf_0_clk_rf/A``) and 53.8 ps (``u_orbit.u_eph_ram0.u_macro/clk``); 49.6 ps at TT and 47.5 ps at FF,
+  both at that SRAM pin. The two highest at SS are on the ports' own nets, whose slew the constraints'
+  driving cells set, and have 1.2 and 2.8 ps to spare.
+- ``check-clock-tree`` passes. SS: clk_core 264.9 to 330.9 ps (skew 66.0), clk_div2 278.4 to 346.7 (68.4),
+  clk_div4 300.2 to 333.2 (33.0), clk_rf 31.0, clk_gnss 6.4; between exchanging registers 54.7 ps at worst
+  (clk_div2 to clk_core, the downlink FIFO reads to the derotator). FF: skews 50.5, 47.6, 28.6 ps.
+- ``check-vt-share`` passes: SLVT 0.82% of 142,733 cells; utilization 57.52% of the core less the keep-out.
+- ``check-xprop`` (1,398 checks, RTL and final netlist) and ``check-divider-phase`` (3 core edges, both) pass.
+
+The layout picture is ``doc/layout_run19.png`` (``make picture``).

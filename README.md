@@ -22,8 +22,9 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. That 
 constraints' 60 ps clock-path slew limit on 5 tree pins (76.8 ps at SS, 77.9 ps at FF), which the sign-off
 command does not judge and the project's clock-slew check fails on (see Known issues), so the design is not
 yet released. Run 19 (`runs/run19_closing.rst`) lays out the same sources with the clock-tree slew steps of
-commits fb14a6a and e491a85: on its routed database before the hold stage, `make check-clock-slew` passes at SS
-and FF in both modes (worst 58.6 ps at SS, 47.5 ps at FF).
+commits fb14a6a and e491a85: on its final database `make check-clock-slew` passes at SS, TT and FF in both
+modes (worst 58.8 ps at SS, 49.6 ps at TT, 47.5 ps at FF), and the clock-tree, SLVT-share, four-state and
+divider checks pass.
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -161,7 +162,8 @@ the trees, the `scan_en` tree and repair 18, global route with repair on its rou
 50 minutes at ten threads (42.5 GB) and the first ECO stage 8; the hold stage's router routed every net again
 (`runs/run18_closing.rst`). In run 19 synthesis took 25 minutes, floorplan to placement 9, the trees, the
 `scan_en` tree and repair 12, global route with repair on its routes 27, detailed routing 53 minutes at ten
-threads (43.0 GB) and the first ECO stage 4.5 (`runs/run19_closing.rst`).
+threads (43.0 GB), the first ECO stage 4.5, and the hold stage 59, its router routing every net again (45.3
+GB) (`runs/run19_closing.rst`).
 
 ## Release
 
@@ -219,15 +221,19 @@ their item names, on the layout of commit 4497f54 (run 18's final database, the 
 | two more `maloja_pce:electrical` items | not named in the report | |
 
 The project's `make check-clock-slew` (SS and FF, both modes) fails on the same 5 pins of that database.
-Run 19's routed database, before its hold stage, has none over at SS or FF in either mode; TT was not checked
-there, and run 19 has no final database yet.
+Run 19's final database, the same sources with the clock-tree slew steps, has none of the 20,460 tree pins over
+60 ps at SS, TT or FF in either mode (`make check-clock-slew`, with `SLEW_CORNERS=TT` for TT): worst 58.8 ps
+at SS, at the input of the buffer that the clk_core port drives.
 
 ## What is open
 
 - The current sources have no released layout. Run 18's final database passed the sign-off command but misses
   the clock-tree slew limit (see Known issues); run 19 lays them out again with the clock-tree slew steps, and
-  its hold stage, final database, sign-off and `--release` run were still to come when this was written
-  (`runs/run19_closing.rst`).
+  its final database passes the project's clock checks; its sign-off and `--release` run were still to come
+  when this was written (`runs/run19_closing.rst`).
+- Run 19's two highest clock-tree slews at SS, 58.8 and 57.2 ps, are at the inputs of the buffers that the
+  clk_core and clk_rf ports drive, on nets whose slew the constraints' driving cells set; the tree steps do
+  not resize a port's own net.
 - The hold stage's router stopped on DRT-1231 in runs 10, 13, 16 and 17. In run 18, pin access ran before it
   and found no cell pin without an access point, and the router then routed every net again (30,771
   violations after its first pass, as in detailed routing), which costs about as long as detailed routing.
