@@ -106,7 +106,7 @@ fill, final database, GDS    1 min
 Final database: the project's checks
 ------------------------------------
 
-From ``make signoff THREADS=13 CHECKS_THREADS=2`` (``build/checks``), on ``build/flow/final.odb`` and
+From ``make signoff THREADS=13 CHECKS_THREADS=2`` at f928f9f (``build/checks``), on ``build/flow/final.odb`` and
 ``9_eco_open.spef``, and ``make check-clock-slew`` at TT beside it (``SLEW_CORNERS=TT``,
 ``SLEW_SPEF_TT`` set to the same SPEF):
 
@@ -122,3 +122,31 @@ From ``make signoff THREADS=13 CHECKS_THREADS=2`` (``build/checks``), on ``build
 - ``check-xprop`` (1,398 checks, RTL and final netlist) and ``check-divider-phase`` (3 core edges, both) pass.
 
 The layout picture is ``doc/layout_run19.png`` (``make picture``).
+
+``check-scan-shift`` (8 chains, 18,307 flops) and ``check-dl-latency`` pass too, and ``make views`` wrote its
+10 views.
+
+Sign-off
+--------
+
+``make signoff THREADS=13 CHECKS_THREADS=2`` at f928f9f (final database and GDS 6 seconds before it) took one
+hour:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, grid, lvs, bench (17 of 17), coverage, electrical (13 of 13),
+         parasitics, corners, slack (42 of 42), placement, crossings, power, drc, gatesim (24 of 24), macros,
+         clocks (28 of 28), constrained, exceptions, sdc, mutants, ir, rtl, routing, goals
+   N/A   frozen, antenna, rebuilt, levels, faults
+   FAIL  record       17 of 19 items passed
+   SIGNOFF FAIL maloja_pce (not signed off): 28 passed; failed: record
+
+Slack: setup +29.26 ps at SS (func), +124.0 ps at TT, +164.0 ps at FF; hold +0.82 ps at FF, +4.15 ps at TT,
++9.01 ps at SS. The ``clocks`` check's clock-pin slew at TT: 45.4 ps at most (limit 60). Power 63.7 mW, IR
+drop 0.39% (2.44 mV), wire 617,799 um, 0 DRC violations.
+
+``record`` compares the run's main figures with ``runs/signoff.csv``, which still held release 1.3's (run 13):
+setup slack +29.26 ps against +4.99 ps recorded (2% of the period is 18.1 ps), and 93,793 timed endpoints
+against 91,403. Every other figure lay within 2%. The sign-off command's own remedy after a change that moves
+the figures is a run with ``--record``, which renews the file; that run
+(``signoff run signoff/maloja_pce.toml -j 15 --record``) was running when this was written.

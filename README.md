@@ -23,8 +23,11 @@ constraints' 60 ps clock-path slew limit on 5 tree pins (76.8 ps at SS, 77.9 ps 
 command does not judge and the project's clock-slew check fails on (see Known issues), so the design is not
 yet released. Run 19 (`runs/run19_closing.rst`) lays out the same sources with the clock-tree slew steps of
 commits fb14a6a and e491a85: on its final database `make check-clock-slew` passes at SS, TT and FF in both
-modes (worst 58.8 ps at SS, 49.6 ps at TT, 47.5 ps at FF), and the clock-tree, SLVT-share, four-state and
-divider checks pass.
+modes (worst 58.8 ps at SS, 49.6 ps at TT, 47.5 ps at FF), and the clock-tree, SLVT-share, four-state,
+divider, scan-shift and latency checks pass. Its `make signoff` ended in `SIGNOFF FAIL maloja_pce (not signed
+off): 28 passed; failed: record`: every check but `record` passed (setup +29.26 ps at SS, hold +0.82 ps at FF),
+and `record` failed because `runs/signoff.csv` still held release 1.3's figures (setup +4.99 ps, 91,403 timed
+endpoints, against run 19's +29.26 ps and 93,793).
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -229,8 +232,9 @@ at SS, at the input of the buffer that the clk_core port drives.
 
 - The current sources have no released layout. Run 18's final database passed the sign-off command but misses
   the clock-tree slew limit (see Known issues); run 19 lays them out again with the clock-tree slew steps, and
-  its final database passes the project's clock checks; its sign-off and `--release` run were still to come
-  when this was written (`runs/run19_closing.rst`).
+  its final database passes the project's clock checks and every sign-off check but `record`, whose file
+  holds release 1.3's figures; the sign-off run with `--record` that renews them, and the `--release` run,
+  were still to come when this was written (`runs/run19_closing.rst`).
 - Run 19's two highest clock-tree slews at SS, 58.8 and 57.2 ps, are at the inputs of the buffers that the
   clk_core and clk_rf ports drive, on nets whose slew the constraints' driving cells set; the tree steps do
   not resize a port's own net.
