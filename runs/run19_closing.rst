@@ -148,5 +148,19 @@ drop 0.39% (2.44 mV), wire 617,799 um, 0 DRC violations.
 ``record`` compares the run's main figures with ``runs/signoff.csv``, which still held release 1.3's (run 13):
 setup slack +29.26 ps against +4.99 ps recorded (2% of the period is 18.1 ps), and 93,793 timed endpoints
 against 91,403. Every other figure lay within 2%. The sign-off command's own remedy after a change that moves
-the figures is a run with ``--record``, which renews the file; that run
-(``signoff run signoff/maloja_pce.toml -j 15 --record``) was running when this was written.
+the figures is a run with ``--record``, which renews the file. ``signoff run signoff/maloja_pce.toml -j 15
+--record --out build/signoff/maloja_pce`` at ea4b3ed on the same final database (the project's checks and
+views from the run above) then ended in:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS maloja_pce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same 28 checks passed, and ``runs/signoff.csv`` now holds run 19's figures.
+
+What was not run
+----------------
+
+The ``--release`` run was not made, for lack of session time. The hand-off views were written but not read by
+a chip-top flow, and the CORR_TAPS 48 cases were not run.

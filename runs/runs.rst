@@ -26,7 +26,7 @@ that the run did not reach. Area is the standard-cell area without the macros.
    "16", "make from a fresh clone of the mended sources; hold margin on the global routes back at 8 ps; routed clean; first ECO stage with nothing to repair; hold stage stopped on DRT-1231; the first ECO stage's database through fill and GDS by hand, sign-off's netlist and layout checks on it", "-2.97 (global route, SS); +19.5 (flow, SS, extracted routes)", "-0.025 (global route)", "-4.55 (flow, FF, extracted routes, no hold ECO)", "0", "0 (router, empty violation report)", "56%", ""
    "17", "make from a fresh clone of b15319f (slot count with each downlink beat); ICG above a twinned root at twice its drive; hold stage with slow wires at SS, padded ECO cells and a two-sided skew trim; routed clean; hold stage stopped twice on DRT-1231, third attempt not ended", "+0.41 (global route, SS); +17.6 (flow, SS, extracted routes)", "", "-10.1 (flow, FF, extracted routes, before the hold stage)", "0", "0 (router, empty violation report)", "56%", ""
    "18", "make from a fresh clone of 146f784 (the tracker's second mend); global-route repair with 20% slew room and 18 ps of hold at the SRAM clock pins; hold stage at sign-off's port hold, 3 ps; routed clean; hold stage with 30 buffers routing every net again", "-9.89 (global route, SS); +26.3 (flow, SS, extracted routes)", "-1.53 (global route)", "-1.72 (flow, FF, extracted routes, before the hold stage)", "0", "0 (router)", "56%", ""
-   "19", "make from an empty build folder of 146f784's sources with the clock-tree slew steps (twins within 20 um, nets of two or three buffers resized, tree drivers resized at FF in the hold stage); routed clean; hold stage with 29 delay buffers routing every net again; final database: check-clock-slew passes at SS, TT and FF", "-7.38 (global route, SS); +29.26 (flow, SS, after the hold stage)", "-0.29 (global route)", "-6.20 (flow, FF, after the hold stage, ports 20 ps harder than sign-off)", "0", "0 (router)", "57.5%", ""
+   "19", "make from an empty build folder of 146f784's sources with the clock-tree slew steps (twins within 20 um, nets of two or three buffers resized, tree drivers resized at FF in the hold stage); routed clean; hold stage with 29 delay buffers routing every net again; final database: check-clock-slew passes at SS, TT and FF; sign-off with --record: SIGNOFF PASS", "+29.26 (sign-off, func SS)", "0", "+0.82 (sign-off, FF)", "0", "0 (router)", "57.5%", ""
 
 Records: ``run1_first_synthesis.rst``, ``run2_first_placement.rst``, ``run3_timing_repair.rst``,
 ``run4_pipelined_rtl.rst``, ``run5_wrapped_operators.rst``, ``run6_port_reset.rst``, ``run7_clock_trees.rst``,

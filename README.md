@@ -16,18 +16,15 @@ showed why the estimate was low. The datapaths are full width and bit-exact at o
 QN-only ASAP7 flip-flop brings an inverter, and every held register brings an enable multiplexer. The counts
 per unit and the outline that follows from them are in the specification's sections "Size" and "Floorplan".
 
-The sign-off command passed on run 18's final database (`runs/run18_closing.rst`), the current sources (commit
-146f784) laid out from a fresh clone: `make signoff` at commit 411e6eb ended in `SIGNOFF PASS maloja_pce: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. That database breaks the
-constraints' 60 ps clock-path slew limit on 5 tree pins (76.8 ps at SS, 77.9 ps at FF), which the sign-off
-command does not judge and the project's clock-slew check fails on (see Known issues), so the design is not
-yet released. Run 19 (`runs/run19_closing.rst`) lays out the same sources with the clock-tree slew steps of
-commits fb14a6a and e491a85: on its final database `make check-clock-slew` passes at SS, TT and FF in both
-modes (worst 58.8 ps at SS, 49.6 ps at TT, 47.5 ps at FF), and the clock-tree, SLVT-share, four-state,
-divider, scan-shift and latency checks pass. Its `make signoff` ended in `SIGNOFF FAIL maloja_pce (not signed
-off): 28 passed; failed: record`: every check but `record` passed (setup +29.26 ps at SS, hold +0.82 ps at FF),
-and `record` failed because `runs/signoff.csv` still held release 1.3's figures (setup +4.99 ps, 91,403 timed
-endpoints, against run 19's +29.26 ps and 93,793).
+The sign-off command passed on run 19's final database (`runs/run19_closing.rst`), the current sources (commit
+146f784) laid out from an empty build folder with the clock-tree slew steps of commits fb14a6a and e491a85:
+`signoff run signoff/maloja_pce.toml --record` at commit ea4b3ed ended in `SIGNOFF PASS maloja_pce: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (setup +29.26 ps at SS, hold +0.82
+ps at FF), and renewed `runs/signoff.csv`. The project's checks pass on it: `make check-clock-slew` at SS, TT
+and FF in both modes (worst 58.8 ps at SS, 49.6 ps at TT, 47.5 ps at FF, limit 60), and the clock-tree,
+SLVT-share, four-state, divider, scan-shift and latency checks. The `--release` run has not been made, so the
+design is not yet released. Run 18's final database, the same sources without those steps, passed the
+sign-off too but broke the 60 ps clock-path slew limit on 5 tree pins (see Known issues).
 
 The sources carry the loop-hold change (commit f3bc4df), five mends at the ports (commit 4d7f519) and two in
 the downlink tracker (commits b15319f and 146f784): each carrier keeps one waiting uplink word, so a slot start takes the
@@ -64,7 +61,7 @@ row says so. The sign-off ended in SIGNOFF PASS (28 passed), routing and goals i
 | skew within each domain | 80 ps | SS: clk_core 62.4, clk_div2 62.7, clk_div4 34.8, clk_rf 30.8 ps | `make check-clock-tree` passes |
 | skew between exchanging registers | 80 ps | 55.9 ps at SS (clk_div2 to clk_core, the downlink FIFO read to the derotator) | `make check-clock-tree` |
 | insertion delay, clk_core and divided clocks | 350 ps, 420 ps | SS: clk_core up to 317.5 ps, clk_div2 333.1, clk_div4 324.7 | `make check-clock-tree` |
-| clock-tree slew, every tree pin | 60 ps | 5 of 20,452 pins over at SS and FF, worst 76.8 ps, at the twin buffers below the uplink's clk_div2 tree (see Known issues) | `make check-clock-slew` (fails) |
+| clock-tree slew, every tree pin | 60 ps | 5 of 20,452 pins over at SS and FF, worst 76.8 ps, at the twin buffers below the uplink's clk_div2 tree (see Known issues); run 19: none of 20,460 over at SS, TT and FF, worst 58.8 ps | `make check-clock-slew` (fails on run 18, passes on run 19) |
 | SLVT share of cells | at most 28% | 0.83% | `make check-vt-share` |
 | no control output unknown after reset | four-state simulation | 1,398 checks pass on the RTL and the final netlist | `make check-xprop` |
 | divider phase | fixed | 3 core edges on the RTL and the final netlist | `make check-divider-phase` |
@@ -213,7 +210,7 @@ self-contained SDC of both modes. `doc/integration.rst` is the guide for the chi
 ## Known issues
 
 Items that break the kit's rules or the project's limits where the sign-off command does not show it, under
-their item names, on the layout of commit 4497f54 (run 18's final database, the latest final database):
+their item names, on the layout of commit 4497f54 (run 18's final database):
 
 | Item | Run 18's final database | Limit |
 |---|---|---|
@@ -224,17 +221,14 @@ their item names, on the layout of commit 4497f54 (run 18's final database, the 
 | two more `maloja_pce:electrical` items | not named in the report | |
 
 The project's `make check-clock-slew` (SS and FF, both modes) fails on the same 5 pins of that database.
-Run 19's final database, the same sources with the clock-tree slew steps, has none of the 20,460 tree pins over
-60 ps at SS, TT or FF in either mode (`make check-clock-slew`, with `SLEW_CORNERS=TT` for TT): worst 58.8 ps
-at SS, at the input of the buffer that the clk_core port drives.
+Run 19's final database, the current layout, has none of the 20,460 tree pins over 60 ps at SS, TT or FF in
+either mode (`make check-clock-slew`, with `SLEW_CORNERS=TT` for TT): worst 58.8 ps at SS, at the input of
+the buffer that the clk_core port drives. These items are therefore misses of run 18's layout only.
 
 ## What is open
 
-- The current sources have no released layout. Run 18's final database passed the sign-off command but misses
-  the clock-tree slew limit (see Known issues); run 19 lays them out again with the clock-tree slew steps, and
-  its final database passes the project's clock checks and every sign-off check but `record`, whose file
-  holds release 1.3's figures; the sign-off run with `--record` that renews them, and the `--release` run,
-  were still to come when this was written (`runs/run19_closing.rst`).
+- The current sources have no released layout: run 19's final database passed the sign-off (SIGNOFF PASS,
+  28 passed) and the project's checks, but the `--release` run was not made (`runs/run19_closing.rst`).
 - Run 19's two highest clock-tree slews at SS, 58.8 and 57.2 ps, are at the inputs of the buffers that the
   clk_core and clk_rf ports drive, on nets whose slew the constraints' driving cells set; the tree steps do
   not resize a port's own net.
